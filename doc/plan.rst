@@ -1,0 +1,320 @@
+==========================================
+Semarang-EEU edge enhancement and trapping
+==========================================
+
+The Semarang-EEU is one stripe of the printer's image path. It takes 4-bit CMYK pixels two at a time from the
+halftoner, keeps the four earlier scan lines of each plane in SRAM, classifies every pixel from its 5x5 window,
+thickens thin lines, trims solid interiors, traps the four planes against each other and sends a pulse width and a
+justification for every pixel to the video interface. It runs at 117.5 MHz (8.51 ns) in IHP SG13G2 and is
+implemented flat as one level, ``eeu``, with 16 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
+
+The controller splits each 1,200-dpi line into two stripes of up to 8,192 pixels and carries two instances of this
+block. Ports, registers and the register protocol are in the interface description. This note covers what the block
+computes, its pipeline, memories, clocks and resets, and the floorplan that the implementation follows.
+
+Pixel stream
+============
+
+A beat carries two horizontally adjacent pixels of every plane. Lane 0 is the left pixel (even column) and lane 1 the
+right one. Planes are numbered C=0, M=1, Y=2, K=3. A pixel is a level from 0 (white) to 15.
+
+A line is a sequence of beats, the first of which has ``s_axis_tuser`` set. It carries, in order:
+
+* the left overlap, 4 pixels (2 beats), only when ``CONTROL.OVERLAP_LEFT`` is set,
+* the stripe's own pixels, ``LINE_LENGTH`` of them (``LINE_LENGTH/2`` beats),
+* the right overlap, 4 pixels (2 beats), only when ``CONTROL.OVERLAP_RIGHT`` is set.
+
+We call the number of beats in a line, overlap included, the line's beat count. ``LINE_LENGTH`` and the two overlap
+bits are sampled when a line starts and hold for that line. Overlap pixels take part in every window but are never
+output. They let the two stripes of a split line see across the seam, so that the result at the seam equals that of
+an unsplit line. Without overlap, the stripe edge behaves as a white border.
+
+Line framing
+------------
+
+* Nothing is accepted while ``rst_pix_n`` is asserted or ``CONTROL.ENABLE`` is 0 (``s_axis_tready`` is low).
+* After ``ENABLE`` is set, beats are accepted and dropped until the first beat with ``s_axis_tuser``. That beat starts
+  line 0.
+* Once a line has received its beat count, the block inserts two white border beats (``s_axis_tready`` low for the two
+  cycles after the edge that accepted the last beat). It then waits for the next line start: a beat without
+  ``s_axis_tuser`` is accepted, dropped, and sets the sticky ``STATUS.LINE_OVERRUN`` bit. Every further beat is dropped
+  the same way until a beat with ``s_axis_tuser`` arrives.
+* A beat with ``s_axis_tuser`` that arrives before the current line has its beat count (an early line start) is
+  accepted and held. The block completes the current line with white fill beats, inserts the two border beats, and then
+  starts the next line with the held beat. ``s_axis_tready`` is low for ``F + 2`` cycles after the edge that accepted
+  the early beat, where ``F`` is the number of fill beats. Revision A does not flag an early line start; the B stepping
+  adds a status bit for it.
+* When software clears ``ENABLE`` in the middle of a line, that line is completed with white fill beats and the two
+  border beats, and the block then stops. The next line after ``ENABLE`` is set again is line 0.
+
+Fill beats are processed exactly like received ones, so the completed line is output at its full length.
+
+Line numbers count from line 0 after each enable or reset. Rows above line 0 are white: the windows of lines 0 to 3
+do not read SRAM rows that hold no line of this page, so the memories' power-up or earlier contents never reach the
+output.
+
+Output stream
+-------------
+
+While line ``y`` is received, line ``y-2`` is output: one output beat for each of its ``LINE_LENGTH/2`` own beats,
+in order, with ``m_vid_valid`` high. Lines 0 and 1 produce no output. The last two lines of a page are output when
+the next two lines are sent, which are white lines at the end of a page. Each output pixel is
+``{justification[1:0], width[3:0]}``, where the width is in sixteenths of a pixel period and the justification is
+0 (centre), 1 (left edge of the pixel cell) or 2 (right edge). Code 3 is not produced.
+
+Image and borders
+-----------------
+
+Every computation below looks at pixels of the line being output (row 2 of the window) and of the two lines above
+and below it. A pixel outside the line (left of the first received column, right of the last one) is white. A pixel
+of a line above line 0 is white. The window of output pixel ``(x, y-2)`` is the 5x5 block of columns ``x-2..x+2`` and
+lines ``y-4..y``.
+
+Processing
+==========
+
+All rules are given for one output pixel at column ``x`` of line ``v = y-2``, plane ``p``, and are the same for both
+lanes. ``P(dx, dy)`` is the level of plane ``p`` at column ``x+dx`` of line ``v+dy``.
+
+Threshold
+---------
+
+A pixel is ink in plane ``p`` when its level is greater than ``THRESHOLD[p]``. White (0) is never ink.
+
+Classification
+--------------
+
+For each of the four directions, horizontal ``(1,0)``, vertical ``(0,1)``, falling diagonal ``(1,1)`` and rising
+diagonal ``(1,-1)``, the run width through the centre is counted within the 5x5 window: 1 for the centre, plus 1 for
+each further ink pixel in an unbroken run from the centre in either sense, at most 2 each way. It is reported as 1, 2
+or 3 (three or more). The run widths are ``H``, ``V``, ``D1`` and ``D2``.
+
+The tag of the pixel has a class and a ``crosses`` bit, decided in this order:
+
+====== ==================================================================================================
+class  condition
+====== ==================================================================================================
+WHITE  the centre is not ink
+SOLID  all 25 pixels of the window are ink
+DOT    none of the 8 neighbours is ink
+LINE1  a line of width 1: see below
+LINE2  a line of width 2: see below
+EDGE   any other ink pixel
+====== ==================================================================================================
+
+A line is found in the first matching case: a vertical line when ``V = 3`` and ``H < 3`` (width ``H``), a horizontal
+line when ``H = 3`` and ``V < 3`` (width ``V``), and a diagonal line when ``H < 3``, ``V < 3`` and exactly one of
+``D1``, ``D2`` is 3 (width is the other diagonal's run). ``crosses`` is set for vertical and diagonal lines, which
+cross the scan line, and is 0 for every other tag. A pixel where ``H = 3`` and ``V = 3`` is never a line, so corners
+and edges of solid areas are EDGE.
+
+Tone
+----
+
+The tone of a pixel depends on its own tag and level and on the tags of its left and right neighbours in the same
+line (``TL``, ``TR``). A neighbour is a thin crossing line when its class is LINE1 or LINE2 and its ``crosses`` bit is
+set. Its step is ``THICKEN_1[p]`` for LINE1 and ``THICKEN_2[p]`` for LINE2.
+
+* SOLID: width is the trim table entry of plane ``p`` at index ``{phase, P(0,0)}``, justification centre. The phase is
+  empty for 16 entries, the lane (``x`` mod 2) for 32 entries, and ``{v mod 2, x mod 2}`` for 64 entries. Revision A
+  has 32 entries per plane.
+* WHITE, with exactly one thin crossing neighbour whose step is not 0: width is the larger of ``P(0,0)`` and that
+  step, justified toward the neighbour (left for ``TL``, right for ``TR``).
+* Every other case: width is ``P(0,0)``, justification centre.
+
+A white pixel between two thin crossing lines is not thickened, so one-pixel gaps stay open.
+
+Trapping
+--------
+
+Darkness orders the planes K, C, M, Y, from the darkest. K never receives a trap. For a receiving plane ``p`` (C, M
+or Y), a darker plane ``q`` and a neighbour ``n`` among the 8 neighbours of the centre (the 3x3 block of lines
+``v-1..v+1``):
+
+* ``q`` has an edge toward ``n`` when ``q`` is ink at the centre and not ink at ``n``.
+* ``n`` is a source for ``p`` when ``p`` is ink at ``n`` and some darker ``q`` has an edge toward ``n``.
+* Plane ``p`` traps at the centre when ``TRAP_ENABLE[p]`` is set, ``p`` is not ink at the centre, and at least one
+  neighbour is a source.
+* The trap amount is the highest level of ``p`` among the sources, limited to ``TRAP_LIMIT[p]``. It is halved
+  (rounded down) when some darker plane that is ink at the centre has the class LINE1 or LINE2 there.
+* Where ``p`` traps, its width becomes the larger of its tone width and the trap amount. Its justification is the
+  tone's.
+
+K and every plane that does not trap keep the tone's width and justification.
+
+The B stepping suppresses trapping where the centre is a thin K-only line (K ink with class LINE1 or LINE2, C, M and
+Y not ink). Revision A therefore keeps, for every plane and lane, the centre's ink and thin-line bits and a separate
+registered trap enable in front of each lane's trap decision.
+
+Pipeline
+========
+
+One beat advances the window. Every later stage advances on every cycle with a valid bit, so latency is fixed in
+cycles and an input bubble reaches the output as a bubble. Each unit declares its latency in ``eeu_pkg``, and every
+balancing delay is sized from those declarations, following "Parameterized Hardware Design with Latency-Abstract
+Interfaces" (Section 1, output parameters).
+
+======== ============================== ================================================================== =======
+register unit                           work                                                               latency
+======== ============================== ================================================================== =======
+1        input (``eeu_input``)          input register, beat and line counters, line start, fill and
+                                        border beats                                                       1
+2        window (``eeu_window``)        5 rows x 6 columns x 4 bits per plane; rows 1 to 4 from the line
+                                        buffers                                                            1
+3-5      classifier (``eeu_classify``)  ink map, run widths, tag                                           3
+6        tone (``eeu_tone``)            thickening and trim lookup; holds one beat                         1
+7        transport                      register toward the trap unit                                      1
+8-9      trap (``eeu_trap``)            3x3 comparison of the four planes, trap amount and decision        2
+10       output (``eeu_output``)        ``m_vid_*``                                                        1
+======== ============================== ================================================================== =======
+
+Latency is counted from the beat that completes the last window that a pixel's output depends on. Output beat ``k``
+of line ``v`` needs the tags of beat ``k+1`` (for lane 1's right neighbour), whose window is completed by input beat
+``k+2`` of line ``v+2``. When that beat is sampled at the input on edge ``n``, output beat ``k`` is sampled by the
+receiver on edge ``n+10``. For the line's last two beats, the completing beats are the two border beats, which follow
+the last received beat on the next two edges, so the last output beat of a line is sampled 12 edges after the line's
+last beat. The specification's limit is 12 cycles beyond the window.
+
+The tone unit holds beat ``k`` until the tags of beat ``k+1`` arrive and keeps the lane-1 tag of beat ``k-1``. The 3x3
+windows that the trap unit reads (window rows 1 to 3, columns 1 to 4) leave the window register with the tags' beat
+and pass through a delay of ``LAT_CLASSIFY`` stages to the tone unit, then with the tone result through tone and
+transport, so they reach the trap with their own beat's tags after ``LAT_CLASSIFY + LAT_TONE + LAT_TRANSPORT`` = 5
+registers.
+
+Line buffers
+============
+
+Each plane has four buffers, one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` each. A word holds 16 pixels (8 beats), so a line
+of 8,192 pixels fills all 512 words. Line ``n`` is stored in buffer ``n mod 4``. While line ``y`` is received, window
+row ``r`` (line ``y-r``) reads buffer ``(y-r) mod 4`` and line ``y`` overwrites buffer ``y mod 4``, which held line
+``y-4``.
+
+The overlap beats are not stored in SRAM. Each buffer has flop registers for the two left and two right overlap beats
+of its line, written and read like the SRAM word positions.
+
+Each macro has a port module in its channel with:
+
+* a 64-bit retiming register loaded from ``A_DOUT`` on every edge, with no logic and no clock gate in between,
+* a 64-bit working register that takes the word from the retiming register when the previous word is used up, and a
+  byte select that gives the 8 bits of the current beat,
+* tie cells for ``A_BM`` (all ones), the BIST inputs (off) and ``A_DLY`` (1, as the datasheet asks).
+
+The two macros of a channel share one 64-bit write assembly register, into which each beat of the line being received
+writes its byte. ``A_DOUT`` keeps the last word read through idle cycles and plain writes, so the macro's own output
+latch serves as the prefetch buffer.
+
+Schedule
+--------
+
+All 16 macros are read in the same cycle at the same address, and only the four macros of buffer ``y mod 4`` are
+written. With ``W`` the last word of the line's own pixels and word ``w`` used by beats ``8w`` to ``8w+7``:
+
+================================================ ================================================================
+event (cycle in which the input register holds)  action
+================================================ ================================================================
+beat ``8w+7``, ``w < W``                         working registers take word ``w+1``; read command for word
+                                                 ``w+2``, or word 0 of the next line when ``w+1 = W``
+the cycle after beat ``8w+7``, ``w < W``         write command for word ``w``
+first border beat                                write command for word ``W``
+second border beat                               working registers take word 0 of the next line; read command
+                                                 for its word 1
+================================================ ================================================================
+
+A command is presented to the macros during the stated cycle and sampled at its end. Each macro is therefore accessed
+at most twice in 8 beats, never twice in one cycle, and every word is read before it is overwritten. The first word
+of the next line is read while the last word of the current one is in use. That read returns line ``y``'s word 0
+from buffer ``y mod 4`` only if that word was written before, which needs ``W >= 2``. Lines shorter than 34 pixels
+break this, and the register accepts no length below 48.
+
+Clocks, resets and crossings
+============================
+
+``clk_pix`` runs the whole datapath and every configuration register, the trim tables included. The ``clk_reg``
+domain holds only the register port's interface flops.
+
+A request crosses as a level through a two-flop synchroniser. Address, write data and direction are held stable by
+the ``clk_reg`` side from the start of the request until its acknowledge, so the pixel side samples them only behind
+the synchronised request. The acknowledge returns as a level through a two-flop synchroniser, with the read data held
+in a pixel-side register that nothing clears. The ``clk_reg`` side withdraws its request level as soon as it raises
+``reg_ack``, and holds ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls. It takes a new request only when the
+returned acknowledge is low. Each crossing is timed by ``set_max_delay -ignore_clock_latency`` of at most 8.5 ns with
+``set_false_path -hold``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own two-flop reset synchroniser. ``test_mode``
+bypasses the synchronisers in scan modes.
+
+``rst_pix_n`` alone
+  clears the pipeline, the configuration (the trim tables included), ``ENABLE`` and ``STATUS``, and holds
+  ``s_axis_tready`` and ``m_vid_valid`` low. It does not touch ``reg_ack`` or ``reg_rdata``. A register request that
+  the pixel side has not acknowledged waits and is served after the pixel domain leaves reset. The ``clk_reg`` side
+  also sees the pixel reset through a synchroniser and ignores a returned acknowledge while it is seen, so a write that
+  the reset wiped is served again after it. A request already acknowledged is never served again.
+
+``rst_reg_n`` alone
+  returns the port to idle with ``reg_ack`` and ``reg_rdata`` low. Pixel traffic goes on. A request that the pixel
+  side has already started completes there with the right address and data, because the request's address, data and
+  direction flops have no reset and load only when a request starts. After its reset the port waits for the returned
+  acknowledge to be low before it takes a new request.
+
+Both together
+  clear everything above. The memories keep their contents, which the white rows above line 0 hide.
+
+Minimum lengths: ``rst_pix_n`` and ``rst_reg_n`` must each be asserted for at least 3 ``clk_reg`` periods (60 ns).
+For ``rst_reg_n`` this covers its own synchroniser. For ``rst_pix_n`` it is 7 ``clk_pix`` periods, and it lets the
+``clk_reg`` side see the pixel reset through its two-flop synchroniser, which the acknowledge rule above relies on.
+Both clocks must run during a reset.
+
+Test
+====
+
+There is full scan in eight chains of about equal length on ``scan_in[7:0]`` and ``scan_out[7:0]``, stitched by
+location after global placement. ``scan_en`` drives the clock gates' test enable. In ``shift`` both clocks run at
+25 MHz. In ``capture`` the tester pulses one clock per pattern, never both, because the ``clk_pix`` tree is about 2 ns
+later than the small ``clk_reg`` tree and a joint pulse would race across the crossings.
+
+======== ======================= ========================================
+mode     case analysis           clocks
+======== ======================= ========================================
+func     scan_en 0, test_mode 0  clk_pix 8.51 ns, clk_reg 20 ns, asynchronous
+shift    scan_en 1, test_mode 1  both 40 ns
+capture  scan_en 0, test_mode 1  both 40 ns, one pulsed per pattern
+======== ======================= ========================================
+
+Floorplan
+=========
+
+The die is a 5:3 rectangle whose core is sized at 50% utilization, counting the standard cells as placement starts
+(scan flops in, before spares, tree and repair) and the macros::
+
+   core area = (cell area + 16 x 150,102 um2) / 0.5
+
+The macros form two columns of eight at the west and east edges, each 784.5 um wide, with their pins on one long
+edge. They pair up face to face (R0 above, MX below) around a horizontal channel, and pairs meet back to back with
+3 um gaps and 10 um margins. The west column holds C0 to C3 and M0 to M3 from the north, the east column Y0 to Y3 and
+K0 to K3. Each plane owns the two channels of its half column, and its units sit at their mouths. The trap unit sits
+at the centre, equally far from the four planes.
+
+Pixel input and register pins are on the west edge in the mouths of the two southern west channels, pixel output on
+the east edge in the mouths of the southern east channels. Clocks, resets and scan pins are on the south edge beside
+the west column, where the clock root sits.
+
+Signals use Metal1 to Metal5. The grid uses Metal5 (horizontal) and TopMetal1 (vertical), and nothing is drawn on
+TopMetal2, which belongs to the chip. The TopMetal1 straps are the block's supply pins. A macro grid of Metal5 straps
+crosses the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+
+Clock tree
+----------
+
+``clk_pix`` enters at the southwest corner. A trunk with a non-default rule runs to the die centre, splits in two
+buffer levels to the four plane regions and the eight channels, and the tree builder works below those taps.
+``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
+the slow corner, counted over every ``clk_pix`` sink, macro clock pins included.
+
+Size
+====
+
+The requirements estimate 31,000 cells, with the trim-table depth (16 to 64 entries a plane) as the parameter that
+moves it most. The first synthesis count and the depth that follows from it are recorded with the runs.
