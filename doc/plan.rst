@@ -47,7 +47,13 @@ Line framing
 * When software clears ``ENABLE`` in the middle of a line, that line is completed with white fill beats and the two
   border beats, and the block then stops. The next line after ``ENABLE`` is set again is line 0.
 
-Fill beats are processed exactly like received ones, so the completed line is output at its full length.
+Fill beats are processed exactly like received ones, so the completed line is output at its full length. An early
+beat that is held when ``ENABLE`` is cleared is dropped with the rest of that page.
+
+``LINE_LENGTH`` and the overlap bits are meant to stay constant over a page. If they change within a page, each
+earlier line in the window is read at the columns of the line being received: a column where that earlier line had no
+pixel is white, and so is a right-overlap column of the current line, because only the current line's own columns are
+read from SRAM.
 
 Line numbers count from line 0 after each enable or reset. Rows above line 0 are white: the windows of lines 0 to 3
 do not read SRAM rows that hold no line of this page, so the memories' power-up or earlier contents never reach the
@@ -118,11 +124,12 @@ set. Its step is ``THICKEN_1[p]`` for LINE1 and ``THICKEN_2[p]`` for LINE2.
 * SOLID: width is the trim table entry of plane ``p`` at index ``{phase, P(0,0)}``, justification centre. The phase is
   empty for 16 entries, the lane (``x`` mod 2) for 32 entries, and ``{v mod 2, x mod 2}`` for 64 entries. Revision A
   has 32 entries per plane.
-* WHITE, with exactly one thin crossing neighbour whose step is not 0: width is the larger of ``P(0,0)`` and that
-  step, justified toward the neighbour (left for ``TL``, right for ``TR``).
+* WHITE, when exactly one of the two neighbours is a thin crossing line and that line's step is not 0: width is the
+  larger of ``P(0,0)`` and the step, justified toward the neighbour (left for ``TL``, right for ``TR``).
 * Every other case: width is ``P(0,0)``, justification centre.
 
-A white pixel between two thin crossing lines is not thickened, so one-pixel gaps stay open.
+A white pixel between two thin crossing lines is not thickened, even where one of the steps is 0, so one-pixel gaps
+stay open. At the ends of a line the neighbours are the border or overlap pixels, whose tags follow the same rules.
 
 Trapping
 --------
@@ -135,8 +142,9 @@ or Y), a darker plane ``q`` and a neighbour ``n`` among the 8 neighbours of the 
 * ``n`` is a source for ``p`` when ``p`` is ink at ``n`` and some darker ``q`` has an edge toward ``n``.
 * Plane ``p`` traps at the centre when ``TRAP_ENABLE[p]`` is set, ``p`` is not ink at the centre, and at least one
   neighbour is a source.
-* The trap amount is the highest level of ``p`` among the sources, limited to ``TRAP_LIMIT[p]``. It is halved
-  (rounded down) when some darker plane that is ink at the centre has the class LINE1 or LINE2 there.
+* The trap amount is the highest level of ``p`` among the sources, limited to ``TRAP_LIMIT[p]``. The limited amount
+  is then halved (rounded down) when some darker plane that is ink at the centre has the class LINE1 or LINE2 there,
+  whatever its ``crosses`` bit.
 * Where ``p`` traps, its width becomes the larger of its tone width and the trap amount. Its justification is the
   tone's.
 
@@ -263,7 +271,9 @@ Both together
   clear everything above. The memories keep their contents, which the white rows above line 0 hide.
 
 Minimum lengths: ``rst_pix_n`` and ``rst_reg_n`` must each be asserted for at least 3 ``clk_reg`` periods (60 ns).
-For ``rst_reg_n`` this covers its own synchroniser. For ``rst_pix_n`` it is 7 ``clk_pix`` periods, and it lets the
+For ``rst_reg_n`` this covers its own synchroniser, and the pixel side's return of its acknowledge to 0 once the
+request level has fallen (about 6 ``clk_pix`` periods), because the ``clk_reg`` acknowledge synchroniser restarts at
+0. For ``rst_pix_n`` it is 7 ``clk_pix`` periods, and it lets the
 ``clk_reg`` side see the pixel reset through its two-flop synchroniser, which the acknowledge rule above relies on.
 Both clocks must run during a reset.
 

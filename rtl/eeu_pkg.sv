@@ -82,4 +82,20 @@ package eeu_pkg;
   localparam logic [15:0] REVISION_A = 16'h0001;
   localparam logic [15:0] LINE_LENGTH_RESET = 16'd8192;
 
+  // DATAPATH CODES
+  localparam int LEVEL_MAX = (1 << PIXEL_BITS) - 1;   // darkest level, also thermometer code width
+  localparam int CLASS_BITS = 3;
+  localparam int TAG_CROSSES = 3;                     // tag bit of lines that cross the scan line
+
+  // LINE BUFFER CONTROL
+  localparam int CHANNELS = PLANES * 2;       // two SRAM pairs per plane, buffers 0-1 and 2-3
+  localparam int BUFFERS_PER_CHANNEL = 2;
+  localparam int BYTE_INDEX_BITS = 3;         // beat within a word
+  localparam int WORD_INDEX_BITS = SRAM_ADDR_BITS + BYTE_INDEX_BITS;   // own beat number
+  localparam int POSITION_BITS = 14;          // signed beat position, left overlap at -2 and -1
+  localparam int OVERLAP_BEATS = 2;           // on each side of a line with overlap
+  localparam int OVERLAP_SLOTS = 4;           // left 0, left 1, right 0, right 1
+  localparam int SLOT_BITS = 2;
+  localparam int ROWS_ABOVE = WIN_ROWS - 1;   // window rows that come from the line buffers
+
 endpackage
