@@ -14,8 +14,8 @@ for file in $files tb/eeu_fourstate_tb.v; do
 done
 
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog -lib $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-    read_verilog -lib $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
     read_slang $files --top eeu
     hierarchy -top eeu
     proc
@@ -23,8 +23,9 @@ yosys -q -l "$out/yosys.log" -p "
     opt_clean
     write_verilog -noattr $out/eeu_rtl.v"
 
-iverilog -g2012 -o "$out/sim" -s eeu_fourstate_tb \
+iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s eeu_fourstate_tb \
     "$out/eeu_rtl.v" tb/eeu_fourstate_tb.v \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/iverilog.log" 2>&1 \
@@ -32,4 +33,6 @@ iverilog -g2012 -o "$out/sim" -s eeu_fourstate_tb \
 
 vvp -n "$out/sim" > "$out/sim.log" 2>&1 || true
 cat "$out/sim.log"
-tail -n 1 "$out/sim.log" | grep -qx "FOURSTATE PASS"
+if grep -q "FOURSTATE FAIL" "$out/sim.log" || ! grep -q "^FOURSTATE PASS" "$out/sim.log"; then
+    exit 1
+fi
