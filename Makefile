@@ -1,0 +1,90 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+# FLOW SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SOURCES = $(FLOW_DIR)/src
+STAMPS = $(FLOW_DIR)/stamps
+RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/eeu/base
+REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/eeu/base
+FLOW_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) $(wildcard flow/*)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(SOURCES)/flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_DIR)) \
+	NUM_CORES=$(NUM_CORES) \
+	EEU_RTL="$(addprefix $(abspath $(SOURCES))/,$(RTL_FILES))"
+
+# Files and config sections that each stage reads besides the previous stage's database.
+SYNTH_INPUTS = DESIGN SYNTHESIS flow/strict_sdc.tcl
+CONSTRAINT_INPUTS = $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = FLOORPLAN flow/scan.tcl flow/die.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/supply.tcl flow/lbuf.tcl
+PLACE_INPUTS = PLACEMENT flow/placed.tcl
+
+.PHONY: synth floorplan place check-floorplan clean sources
+
+# SOURCES
+# Inputs are copied into the build folder only when their content differs, so that file dates
+# there follow content and a fresh checkout reruns nothing.
+sources:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	@for file in $(FLOW_INPUTS); do \
+	  mkdir -p $(SOURCES)/$$(dirname $$file); \
+	  cmp -s $$file $(SOURCES)/$$file || cp $$file $(SOURCES)/$$file; \
+	done
+
+# A stage digest changes only with its own config section or hook scripts. A changed digest
+# removes the stage's results, and the flow's own dependencies then rerun what follows.
+define stage_digest
+	@mkdir -p $(STAMPS)
+	@for item in $(2); do \
+	  if [ -f $(SOURCES)/$$item ]; then cat $(SOURCES)/$$item; \
+	  else awk -v name="# $$item" '$$0 == name {on = 1; next} /^# [A-Z ]+$$/ {on = 0} on' $(SOURCES)/flow/config.mk; fi; \
+	done | sha256sum > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
+	@if [ -f $(3) ] && [ $(STAMPS)/$(1) -nt $(3) ]; then echo "$(1) settings changed"; rm -f $(4); fi
+endef
+
+# STAGES
+synth: sources
+	$(call stage_digest,synth,$(SYNTH_INPUTS),$(RESULTS)/1_2_yosys.v,$(RESULTS)/1_*)
+	$(call stage_digest,constraints,$(CONSTRAINT_INPUTS),$(RESULTS)/1_synth.odb,$(RESULTS)/1_synth.*)
+	$(ORFS) synth
+
+floorplan: synth
+	$(call stage_digest,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_1_floorplan.odb,$(RESULTS)/2_*)
+	$(ORFS) floorplan
+
+place: floorplan
+	$(call stage_digest,place,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_*)
+	$(ORFS) $(abspath $(RESULTS))/3_3_place_gp.odb
+
+# CHECKS
+check-floorplan:
+	PLACED=$(RESULTS)/3_3_place_gp.odb CONFIG=flow/config.mk DIE_REPORT=$(REPORTS)/2_1_die.rpt \
+	REPORT=$(FLOW_DIR)/floorplan.rpt \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+# TESTS
+# The landing checks: signoff's lock, design and bench checks, the four-state check, the flow
+# through global placement, signoff --early on the placed database and the floorplan check.
+.PHONY: test bench fourstate early
+
+bench:
+	signoff run signoff/eeu.toml --only lock,design,bench
+
+fourstate:
+	bash scripts/fourstate.sh
+
+early: place
+	signoff run signoff/eeu.toml --early $(RESULTS)/3_3_place_gp.odb
+
+test: bench fourstate early check-floorplan

@@ -1,0 +1,68 @@
+# DESIGN
+export DESIGN_NAME = eeu
+export DESIGN_NICKNAME = eeu
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES = $(EEU_RTL)
+export SDC_FILE = $(DESIGN_DIR)/../constraints/eeu_flow.sdc
+export EEU_SDC_DIR = $(DESIGN_DIR)/../constraints
+
+# The SRAM views come from the kit, whose Liberty states the output load limit in pF. The flow
+# platform's copy gives 6.4e-14 pF, which stops repair_design (RSZ-0169).
+export SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Slow and fast corners are timed together from the floorplan on.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Makes every SDC read fail on a name that matches nothing.
+export PLATFORM_TCL = $(DESIGN_DIR)/strict_sdc.tcl
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# FLOORPLAN
+export EEU_UTILIZATION = 0.5
+export EEU_ASPECT = 1.6667
+export EEU_CORE_MARGIN = 10
+export EEU_MACRO_GAP = 3
+export EEU_CHANNEL_KEEPOUT = 1.0
+
+# The die is derived from the scan netlist in the floorplan hook, which replaces this first outline.
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 0.6
+export CORE_MARGIN = $(EEU_CORE_MARGIN)
+
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/die.tcl
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/pins.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/supply.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/placed.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
