@@ -59,8 +59,20 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=features",
+      "+test=stalls",
+      "+test=framing",
+      "+test=registers",
+      "+test=traffic",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=seam"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/eeu_model_pkg.sv",

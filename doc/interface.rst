@@ -65,8 +65,8 @@ The port uses a four-phase handshake:
 #. The block lowers ``reg_ack``. The master may start the next request once it sees ``reg_ack`` low.
 
 An access takes about 3 ``clk_reg`` and 3 ``clk_pix`` cycles each way. ``reg_rdata`` is 0 while ``reg_ack`` is low.
-No access is acknowledged while ``rst_pix_n`` or ``rst_reg_n`` is asserted; see the plan (Resets) for requests that
-meet a reset.
+No access is acknowledged while ``rst_pix_n`` or ``rst_reg_n`` is asserted, nor in the first two ``clk_reg`` cycles
+after either ends; see the plan (Resets) for requests that meet a reset.
 
 Registers
 =========
@@ -89,7 +89,8 @@ address name          access reset   fields
 0x100+  TRIM          RW     0x0000  address ``0x100 + 64*p + i``: [3:0] entry ``i`` of plane ``p``'s table
 ======= ============= ====== ======= =========================================================================
 
-The trim table has 32 entries a plane in revision A. An index of 32 to 63 reads 0 and ignores writes.
+The trim table has 64 entries a plane in revision A, so every index of 0 to 63 is an entry. Entry ``{v mod 2, x mod 2,
+level}`` serves output line ``v``, column ``x`` and that level.
 
 Field rules
 -----------
@@ -112,14 +113,13 @@ case                                              outcome
 ================================================= ======================================================================
 register write and pixel traffic on one register  the write wins for the configuration; for STATUS a hardware set wins
                                                   over a clearing write in the same cycle
-write to LINE_LENGTH or OVERLAP during a line      the running line keeps the values sampled at its start
-read of STATUS while an overrun occurs             either the old or the new value; a set bit stays set until cleared
-request while ``rst_pix_n`` is asserted            waits; served after the pixel domain leaves reset
-``rst_pix_n`` during a request not acknowledged    acknowledged once: for a service before the reset if the ``clk_reg``
-                                                  side saw its acknowledge before it saw the reset, otherwise for a new
-                                                  service after the pixel domain leaves reset
-``rst_pix_n`` after ``reg_ack`` rose               ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls; the
+write to LINE_LENGTH or OVERLAP during a line     the running line keeps the values sampled at its start
+read of STATUS while an overrun occurs            either the old or the new value; a set bit stays set until cleared
+request while ``rst_pix_n`` is asserted           waits; served after the pixel domain leaves reset
+``rst_pix_n`` during a request not acknowledged   served after the pixel domain leaves reset, even if it was served
+                                                  before the reset, and acknowledged once
+``rst_pix_n`` after ``reg_ack`` rose              ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls; the
                                                   request is not served again
-``rst_reg_n`` during a request                     port returns to idle; the pixel side completes the request if it had
+``rst_reg_n`` during a request                    port returns to idle; the pixel side completes the request if it had
                                                   already taken it, and otherwise never sees it
 ================================================= ======================================================================

@@ -123,7 +123,7 @@ set. Its step is ``THICKEN_1[p]`` for LINE1 and ``THICKEN_2[p]`` for LINE2.
 
 * SOLID: width is the trim table entry of plane ``p`` at index ``{phase, P(0,0)}``, justification centre. The phase is
   empty for 16 entries, the lane (``x`` mod 2) for 32 entries, and ``{v mod 2, x mod 2}`` for 64 entries. Revision A
-  has 32 entries per plane.
+  has 64 entries per plane.
 * WHITE, when exactly one of the two neighbours is a thin crossing line and that line's step is not 0: width is the
   larger of ``P(0,0)`` and the step, justified toward the neighbour (left for ``TL``, right for ``TR``).
 * Every other case: width is ``P(0,0)``, justification centre.
@@ -258,8 +258,9 @@ bypasses the synchronisers in scan modes.
   clears the pipeline, the configuration (the trim tables included), ``ENABLE`` and ``STATUS``, and holds
   ``s_axis_tready`` and ``m_vid_valid`` low. It does not touch ``reg_ack`` or ``reg_rdata``. A register request that
   the pixel side has not acknowledged waits and is served after the pixel domain leaves reset. The ``clk_reg`` side
-  also sees the pixel reset through a synchroniser and ignores a returned acknowledge while it is seen, so a write that
-  the reset wiped is served again after it. A request already acknowledged is never served again.
+  also sees the pixel reset through a reset synchroniser of its own, which asserts at once and releases two
+  ``clk_reg`` edges after the pixel reset ends. It ignores a returned acknowledge while that view is asserted, so a
+  request that the reset met is served again after it, even if the pixel side had already served it. A request already acknowledged is never served again.
 
 ``rst_reg_n`` alone
   returns the port to idle with ``reg_ack`` and ``reg_rdata`` low. Pixel traffic goes on. A request that the pixel

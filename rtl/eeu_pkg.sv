@@ -33,7 +33,7 @@ package eeu_pkg;
   localparam int TRAP_PLANES = 3;             // C, M and Y receive traps, K never does
 
   // TRIM TABLES
-  localparam int TRIM_DEPTH = 32;             // entries per plane: 16, 32 or 64
+  localparam int TRIM_DEPTH = 64;             // entries per plane: 16, 32 or 64
   localparam int TRIM_INDEX_BITS = $clog2(TRIM_DEPTH);
   localparam int TRIM_PHASE_BITS = TRIM_INDEX_BITS - PIXEL_BITS;
 
