@@ -131,11 +131,11 @@ module eeu
   );
 
   // INPUT
-  logic                               load_own;
+  logic [2:0]                         load_own;             // by port case
   logic                               load_border_first;
   logic                               load_border_second;
-  logic [WORD_INDEX_BITS-1:0]         load_index;
-  logic [1:0]                         load_buffer;
+  logic [2:0][WORD_INDEX_BITS-1:0]    load_index;
+  logic [2:0][1:0]                    load_buffer;
   logic [SRAM_ADDR_BITS-1:0]          line_last_word;
   logic                               beat_valid;
   logic [BEAT_BITS-1:0]               beat_data;
@@ -205,6 +205,8 @@ module eeu
   eeu_lbuf_ctrl u_lbuf_ctrl (
     .clk                (clk_pix),
     .rst_n              (pix_rst_n),
+    .s_axis_tvalid      (s_axis_tvalid),
+    .s_axis_tuser       (s_axis_tuser),
     .load_own           (load_own),
     .load_border_first  (load_border_first),
     .load_border_second (load_border_second),

@@ -97,10 +97,9 @@ module eeu_reg_port
   // READ DATA
   logic rdata_clock;
 
-  // Open during reset, so a reset that is already low when a simulation starts still clears it.
   eeu_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (finish || release_ack || !rst_n),
+    .enable      (finish || release_ack),
     .test_enable (test_enable),
     .gated_clk   (rdata_clock)
   );

@@ -171,12 +171,6 @@ module eeu_regs
   end
 
   // CONFIGURATION WORDS
-  // The gates of these registers stay open during reset, so a reset that is already low when a
-  // simulation starts still reaches them through a clock edge.
-  logic gate_open;
-
-  assign gate_open = test_enable || !rst_n;
-
   // Only even lengths are taken, so the length is kept in beats.
   eeu_config_word #(
     .WIDTH (BEAT_INDEX_BITS),
@@ -184,7 +178,7 @@ module eeu_regs
   ) u_line_length (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .write       (write_length),
     .data_in     (wdata[LENGTH_BITS-1:1]),
     .data_out    (line_beats)
@@ -196,7 +190,7 @@ module eeu_regs
   ) u_threshold (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .write       (write_threshold),
     .data_in     (wdata[PLANES*PIXEL_BITS-1:0]),
     .data_out    (threshold)
@@ -208,7 +202,7 @@ module eeu_regs
   ) u_thicken_1 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .write       (write_thicken_1),
     .data_in     (wdata[PLANES*PIXEL_BITS-1:0]),
     .data_out    (thicken_1)
@@ -220,7 +214,7 @@ module eeu_regs
   ) u_thicken_2 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .write       (write_thicken_2),
     .data_in     (wdata[PLANES*PIXEL_BITS-1:0]),
     .data_out    (thicken_2)
@@ -232,7 +226,7 @@ module eeu_regs
   ) u_trap_limit (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (gate_open),
+    .test_enable (test_enable),
     .write       (write_trap_limit),
     .data_in     (wdata[TRAP_PLANES*PIXEL_BITS-1:0]),
     .data_out    (trap_limit)
@@ -247,7 +241,7 @@ module eeu_regs
       ) u_entry (
         .clk         (clk),
         .rst_n       (rst_n),
-        .test_enable (gate_open),
+        .test_enable (test_enable),
         .write       (write_strobe && select_trim && trim_plane == PLANE_BITS'(plane)
                       && trim_slot == TRIM_SLOT_BITS'(entry)),
         .data_in     (wdata[PIXEL_BITS-1:0]),
