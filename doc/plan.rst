@@ -304,7 +304,13 @@ The die is a 5:3 rectangle whose core is sized at 50% utilization, counting the 
 
 The macros form two columns of eight at the west and east edges, each 784.5 um wide, with their pins on one long
 edge. They pair up face to face (R0 above, MX below) around a horizontal channel, and pairs meet back to back with
-3 um gaps and 10 um margins. The west column holds C0 to C3 and M0 to M3 from the north, the east column Y0 to Y3 and
+3 um gaps and 10 um margins. The four channels of a column share equally what the core height leaves::
+
+   channel height = (core height - 8 x 191.34 um - 3 x 3 um) / 4
+
+With the cell area of run r02 (651,000 um2 at placement, trim tables of 64 entries) the core is 3182 x 1901 um and
+the channels are 90.4 um tall. A channel must stay at least 75 um tall to hold its two port modules and their hold
+delay cells. The west column holds C0 to C3 and M0 to M3 from the north, the east column Y0 to Y3 and
 K0 to K3. Each plane owns the two channels of its half column, and its units sit at their mouths. The trap unit sits
 at the centre, equally far from the four planes.
 
@@ -328,4 +334,7 @@ Size
 ====
 
 The requirements estimate 31,000 cells, with the trim-table depth (16 to 64 entries a plane) as the parameter that
-moves it most. The first synthesis count and the depth that follows from it are recorded with the runs.
+moves it most. The first synthesis (run r01) counted 22,207 cells as placement starts with 32 entries. The depth was
+then set to 64, the largest accepted, which gave 25,633 cells (run r02). The planned size of the block is therefore
+corrected to 26,000 cells as placement starts. Spares, the clock tree and repair will add to it; we estimate 29,000
+in the finished layout. Scan flops take 73% of the cell area at placement (457,800 of 623,700 um2).

@@ -41,8 +41,9 @@ set utilization_target [dict get $settings EEU_UTILIZATION]
 set utilization_tolerance 0.005
 set aspect_min 1.66
 set aspect_max 1.673
+# The channels take what the core height leaves beside the macros; they must hold the port
+# modules and their hold cells, which the plan sizes at 75 um.
 set channel_min 75.0
-set channel_max 85.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 read_db $::env(PLACED)
@@ -124,11 +125,18 @@ dict for {side names} $::macro_columns {
 }
 
 # CHANNELS
+set core_box [$block getCoreArea]
+set macro_height [expr {double([[[dict get $macros c0] getMaster] getHeight]) / $dbu}]
+set channel_share [expr {(double([$core_box dy]) / $dbu - 8 * $macro_height - 3 * [dict get $settings EEU_MACRO_GAP]) / 4}]
+record "channel_share_um" [format %.3f $channel_share]
 foreach {upper lower} {c0 c1 c2 c3 m0 m1 m2 m3 y0 y1 y2 y3 k0 k1 k2 k3} {
   set height [expr {double([[[dict get $macros $upper] getBBox] yMin] - [[[dict get $macros $lower] getBBox] yMax]) / $dbu}]
   record "channel_${upper}_${lower}_um" [format %.3f $height]
-  if {$height < $channel_min || $height > $channel_max} {
-    fail "channel $upper/$lower is [format %.3f $height] um, outside $channel_min to $channel_max"
+  if {$height < $channel_min} {
+    fail "channel $upper/$lower is [format %.3f $height] um, below $channel_min"
+  }
+  if {abs($height - $channel_share) > 0.5} {
+    fail "channel $upper/$lower is [format %.3f $height] um, not the equal share of [format %.3f $channel_share] um"
   }
 }
 foreach {upper lower} {c1 c2 c3 m0 m1 m2 y1 y2 y3 k0 k1 k2} {

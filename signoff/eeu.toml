@@ -20,3 +20,22 @@ sdc = ["constraints/eeu_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/eeu_capture.sdc"]
+
+# Port budgets in the scan modes, which the specification leaves to the tester: the functional
+# budgets are kept, at the 40 ns scan period.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "m_vid_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]

@@ -14,14 +14,16 @@ The design is not signed off. Figures are from the runs named in the last column
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | WNS -1.16 ns after global placement | r01 (8410c4d) |
-| throughput, pixels per clock per plane | 1.99 or more | not yet measured | |
-| latency, pin to pin | 10 cycles (12 at most) | not yet measured | |
-| utilization at placement start | 50% | 50.0% | r01 |
-| die aspect | 5:3 (1.66 to 1.673) | 1.668 (3171 x 1901 um) | r01 |
-| cells | about 31,000 | 22,207 as placement starts, trim depth 32 | r01 |
-| clock insertion / skew | 3.0 ns / 0.6 ns | not yet built | |
-| static IR drop | 3% per rail | not yet analysed | |
+| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | WNS +0.62 ns after global placement, ideal clocks | r02 (1243cfc) |
+| hold at slow and fast | 0 ns or more | -0.55 ns on 1,024 SRAM inputs before repair | r02 |
+| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | signoff bench (57c3131) |
+| latency, pin to pin | 10 cycles, 12 at most | 10, asserted in every bench run | signoff bench (57c3131) |
+| utilization at placement start | 50% | 50.0% | r02 |
+| die aspect | 5:3 (1.66 to 1.673) | 1.6645 (3203 x 1924 um) | r02 |
+| cells | about 31,000 (corrected to 26,000) | 25,633 as placement starts, trim depth 64 | r02 |
+| clock insertion / skew | 3.0 ns / 0.6 ns | no clock tree yet | |
+| static IR drop | 3% per rail | not analysed yet | |
+| spare cells | 3.5% of cell area, 150 um | not placed yet | |
 
 ## Layout of the repository
 
