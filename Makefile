@@ -25,8 +25,12 @@ SYNTH_INPUTS = DESIGN SYNTHESIS flow/strict_sdc.tcl
 CONSTRAINT_INPUTS = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = FLOORPLAN flow/scan.tcl flow/die.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/supply.tcl flow/lbuf.tcl
 PLACE_INPUTS = PLACEMENT flow/placed.tcl
+DETAIL_PLACE_INPUTS = DETAILED_PLACEMENT flow/legalized.tcl flow/stage_report.tcl
+CTS_INPUTS = CLOCK_TREE flow/clocked.tcl flow/stage_report.tcl
+GRT_INPUTS = GLOBAL_ROUTE flow/route_layers.tcl flow/routed.tcl flow/stage_report.tcl flow/lbuf.tcl
+ROUTE_INPUTS = DETAILED_ROUTE
 
-.PHONY: synth floorplan place check-floorplan clean sources
+.PHONY: synth floorplan place detail-place cts grt route final check-floorplan images clean sources
 
 # SOURCES
 # Inputs are copied into the build folder only when their content differs, so that file dates
@@ -39,12 +43,13 @@ sources:
 	done
 
 # A stage digest changes only with its own config section or hook scripts. A changed digest
-# removes the stage's results, and the flow's own dependencies then rerun what follows.
+# removes the stage's results, and the flow's own dependencies then rerun what follows. Section
+# names are written with underscores for spaces (CLOCK_TREE for the CLOCK TREE section).
 define stage_digest
 	@mkdir -p $(STAMPS)
 	@for item in $(2); do \
 	  if [ -f $(SOURCES)/$$item ]; then cat $(SOURCES)/$$item; \
-	  else awk -v name="# $$item" '$$0 == name {on = 1; next} /^# [A-Z ]+$$/ {on = 0} on' $(SOURCES)/flow/config.mk; fi; \
+	  else awk -v name="# $${item//_/ }" '$$0 == name {on = 1; next} /^# [A-Z ]+$$/ {on = 0} on' $(SOURCES)/flow/config.mk; fi; \
 	done | sha256sum > $(STAMPS)/$(1).new
 	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
 	@if [ -f $(3) ] && [ $(STAMPS)/$(1) -nt $(3) ]; then echo "$(1) settings changed"; rm -f $(4); fi
@@ -64,11 +69,44 @@ place: floorplan
 	$(call stage_digest,place,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_*)
 	$(ORFS) $(abspath $(RESULTS))/3_3_place_gp.odb
 
+detail-place: place
+	$(call stage_digest,detail_place,$(DETAIL_PLACE_INPUTS),$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*)
+	$(ORFS) $(abspath $(RESULTS))/3_place.odb $(abspath $(RESULTS))/3_place.sdc
+
+cts: detail-place
+	$(call stage_digest,cts,$(CTS_INPUTS),$(RESULTS)/4_1_cts.odb,$(RESULTS)/4_*)
+	$(ORFS) $(abspath $(RESULTS))/4_cts.odb $(abspath $(RESULTS))/4_cts.sdc
+
+# Global route writes its database even with overflow left, for the maps, and the target then
+# fails on that overflow.
+grt: cts
+	$(call stage_digest,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_*)
+	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb
+	@awk '$$1 == "overflow_total" {found = 1; total = $$2} END {if (!found) {print "no overflow figure in " FILENAME; exit 1} \
+	  if (total > 0) {print "global route left an overflow of " total; exit 1}}' $(REPORTS)/5_1_grt_overflow.rpt
+
+# Detailed route, fill and the final database and GDS.
+route: grt
+	$(call stage_digest,route,$(ROUTE_INPUTS),$(RESULTS)/5_2_route.odb,$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*)
+	$(ORFS) $(abspath $(RESULTS))/5_route.odb
+
+final: route
+	$(ORFS) finish
+
 # CHECKS
 check-floorplan:
 	PLACED=$(RESULTS)/3_3_place_gp.odb CONFIG=flow/config.mk DIE_REPORT=$(REPORTS)/2_1_die.rpt \
 	REPORT=$(FLOW_DIR)/floorplan.rpt \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# IMAGES
+# Pictures of the latest database in the build folder, or of IMAGE_ODB.
+IMAGE_ODB ?= $(lastword $(wildcard $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb))
+
+images:
+	@test -n "$(IMAGE_ODB)" || { echo "no database in $(RESULTS)"; exit 1; }
+	ODB=$(IMAGE_ODB) IMAGES=$(FLOW_DIR)/images QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/layout_images.tcl
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -76,10 +114,10 @@ clean:
 # TESTS
 # The landing checks: signoff's lock, design and bench checks, the four-state check, the flow
 # through global placement, signoff --early on the placed database and the floorplan check.
-.PHONY: test bench fourstate early
+.PHONY: test bench fourstate early check-trap-enables
 
 bench:
-	signoff run signoff/eeu.toml --only lock,design,bench
+	signoff run signoff/eeu.toml --only lock,design,bench,mutants
 
 fourstate:
 	bash scripts/fourstate.sh
@@ -87,4 +125,7 @@ fourstate:
 early: place
 	signoff run signoff/eeu.toml --early $(RESULTS)/3_3_place_gp.odb
 
-test: bench fourstate early check-floorplan
+check-trap-enables: synth
+	ODB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_trap_enables.tcl
+
+test: bench fourstate early check-floorplan check-trap-enables

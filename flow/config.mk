@@ -62,7 +62,34 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/placed.tcl
 
+# DETAILED PLACEMENT
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/legalized.tcl
+
 # CLOCK TREE
+# The fanout limit of 8 holds on clock nets too, so it bounds the leaf clusters. At 100 um the
+# trunk's buf_16 stages drove 0.04 pF each and cost 0.12 ns per stage, so they stand twice as far.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export HOLD_SLACK_MARGIN = 0.03
+
+# The tree step's own repair runs on constraints read before the tree, whose port delays have no
+# reference register yet. Repair runs in the hook instead, after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/clocked.tcl
+
+# The stock metrics time every path from the inputs, which can fail to finish once the port
+# delays refer to a register clock pin behind a clock gate that scan_en drives. They are left out
+# in every stage, and the hooks report slack, size and clock arrival instead.
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/routed.tcl
+
+# Global route keeps going with overflow, so that its database and maps can be read. The grt
+# target fails on any overflow left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# DETAILED ROUTE
+# Fill without decap cells, whose Metal1 breaks the kit's M1.b rule.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
