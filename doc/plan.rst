@@ -319,8 +319,12 @@ the east edge in the mouths of the southern east channels. Clocks, resets and sc
 the west column, where the clock root sits.
 
 Signals use Metal1 to Metal5. The grid uses Metal5 (horizontal) and TopMetal1 (vertical), and nothing is drawn on
-TopMetal2, which belongs to the chip. The TopMetal1 straps are the block's supply pins. A macro grid of Metal5 straps
-crosses the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+TopMetal2, which belongs to the chip. The TopMetal1 straps (4 um wide, 75.6 um pitch) are the block's supply pins.
+A macro grid of Metal5 straps crosses the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meets the
+TopMetal1 straps. Over the logic, the Metal1 rails go straight to TopMetal1 through via stacks. We left out Metal5
+straps there: Metal5 runs parallel to the rails, so joining them needs via arrays along whole rows, which wall off
+Metal2 to Metal4, and without that join the grid generator leaves rails under the straps unconnected. The static IR
+drop of this grid is still to be analysed against the 3% limit.
 
 Clock tree
 ----------
