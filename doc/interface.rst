@@ -62,11 +62,13 @@ The port uses a four-phase handshake:
 #. The block performs the access in the pixel domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid for as
    long as ``reg_ack`` is high.
 #. The master lowers ``reg_req``.
-#. The block lowers ``reg_ack``. The master may start the next request once it sees ``reg_ack`` low.
+#. The block lowers ``reg_ack`` on the first rising ``clk_reg`` edge at which ``reg_req`` is low. The master may
+   start the next request once it sees ``reg_ack`` low.
 
 An access takes about 3 ``clk_reg`` and 3 ``clk_pix`` cycles each way. ``reg_rdata`` is 0 while ``reg_ack`` is low.
 No access is acknowledged while ``rst_pix_n`` or ``rst_reg_n`` is asserted, nor in the first two ``clk_reg`` cycles
-after either ends; see the plan (Resets) for requests that meet a reset.
+after either ends; see the plan (Resets) for requests that meet a reset. After ``rst_reg_n`` ends, the port samples
+``reg_req`` from the third rising ``clk_reg`` edge on.
 
 Registers
 =========
