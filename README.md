@@ -18,6 +18,8 @@ The design is not signed off. Figures are from the runs named in the last column
 | hold at slow and fast | 0 ns or more | -0.55 ns on 1,024 SRAM inputs before repair | r02 |
 | throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | signoff bench (57c3131) |
 | latency, pin to pin | 10 cycles, 12 at most | 10, asserted in every bench run | signoff bench (57c3131) |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff mutants (b427229) |
+| coverage, lines and branches | 90% each | 100% and 100% | signoff coverage (b427229) |
 | utilization at placement start | 50% | 50.0% | r02 |
 | die aspect | 5:3 (1.66 to 1.673) | 1.6645 (3203 x 1924 um) | r02 |
 | cells | about 31,000 (corrected to 26,000) | 25,633 as placement starts, trim depth 64 | r02 |
