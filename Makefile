@@ -129,3 +129,23 @@ check-trap-enables: synth
 	ODB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_trap_enables.tcl
 
 test: bench fourstate early check-floorplan check-trap-enables
+
+# SCAN AND SPARES
+# The resize step's hook places the spare clusters and stitches the chains, ahead of repair. The
+# checks read the latest database in the build folder, or SPARES_ODB and SCAN_ODB.
+DETAIL_PLACE_INPUTS += SCAN_AND_SPARES flow/scan_and_spares.tcl flow/spares.tcl flow/chains.tcl flow/lbuf.tcl
+LATEST_ODB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb))
+SPARES_ODB ?= $(LATEST_ODB)
+SCAN_ODB ?= $(LATEST_ODB)
+
+.PHONY: scan check-spares scan-shift
+
+scan: detail-place
+	@cat $(REPORTS)/3_4_scan_chains.rpt
+
+check-spares:
+	ODB=$(SPARES_ODB) REPORT=$(FLOW_DIR)/spares.rpt \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
+
+scan-shift:
+	ODB=$(SCAN_ODB) WORK=$(FLOW_DIR)/scan_shift NUM_CORES=$(NUM_CORES) bash scripts/scan_shift.sh

@@ -93,3 +93,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # DETAILED ROUTE
 # Fill without decap cells, whose Metal1 breaks the kit's M1.b rule.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# SCAN AND SPARES
+# Spare clusters and scan chains go in after global placement and ahead of the first repair,
+# which then buffers the long chain links. Spares stand on a staggered grid of this pitch in um
+# (rows one pitch apart, clusters two pitches apart in a row).
+export EEU_SPARE_PITCH = 106
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/scan_and_spares.tcl
