@@ -1,3 +1,5 @@
 run,commit,stage,clock_ns,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 r01,8410c4d,global placement,8.51,-1.16,-68.47,-0.56,471 (GPL estimate),not run,558594,22207,first synthesis and placement; trim depth 32; all setup misses start at s_axis_tvalid
 r02,1243cfc,global placement,8.51,+0.62,0.00,-0.55,GPL estimate 33% of tiles,not run,651478,25633,trim depth 64; input port restructured; hold misses are the SRAM inputs (1024 endpoints) before repair
+r03,54f2dd8+depth 64,global route,8.51,-0.38,-18.1,+0.030 (fast),0,not run,800363,33366,stock clock tree (CTS_BUF_DISTANCE 200); insertion 3.67 ns mean and spread 0.85 ns over all sinks; RTL before the input-port fix
+r04,1243cfc,clock tree,8.51,+0.053,0.00,met,not run,not run,688759 (at placement),not counted,scan chains and 192 spare clusters inserted before repair; trial in its own build folder
