@@ -27,6 +27,17 @@ The design is not signed off. Figures are from the runs named in the last column
 | static IR drop | 3% per rail | not analysed yet | |
 | spare cells | 3.5% of cell area, 150 um | not placed yet | |
 
+## Status
+
+Closed: the specification, the reference model, the full RTL and the testbench (12 runs, 100% line and branch
+coverage, 26 of 30 mutants caught), constraints for the three modes, and the flow to global placement on the
+designed floorplan, where setup is met at the slow corner with ideal clocks (r02). The flow through clock tree and
+global route (r03), and scan chains with spare cells (r04), have run as trials.
+
+Open: the scripted clock trunk (the stock tree misses the 3.0 ns insertion and 0.6 ns skew limits, r03), detailed
+routing, GDS, extraction and the full sign-off run in every mode, static IR drop, RTL freeze, and the B stepping.
+The design is not signed off.
+
 ## Layout of the repository
 
 | folder | contents |
