@@ -51,3 +51,41 @@ reason = "the chains are stitched after global placement; scan_out is tied low i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from clk_reg flops to clk_pix flops"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_wdata", "u_reg_port.request_address"]
+to = ["u_regs.write_request", "u_regs.wdata", "u_regs.address"]
+reason = "request word held from the start of a request until its acknowledge, sampled behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held on the pixel side, sampled behind the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage_first", "u_reg_reset.stage_second"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released by its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_pix_reset.stage_first", "u_pix_reset.stage_second", "u_pixel_ready.stage_first", "u_pixel_ready.stage_second"]
+modes = ["func"]
+reason = "pixel reset, released by its own synchroniser and by the register clock's view of it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes the reset ports past their synchronisers; the tester holds them steady while it shifts and captures"
