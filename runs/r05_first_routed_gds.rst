@@ -1,0 +1,61 @@
+===========================================
+r05: first routed database and GDS
+===========================================
+
+``make final`` on a clean checkout of commit ce35f13 on 8 threads: 48 minutes from synthesis to GDS, 14.5 of them in
+detailed routing. The clock tree is the stock builder's, and this run has neither scan chains nor spare cells (their
+hook was committed after it, see r04). ``signoff run --only timing,layout`` and ``--only size,structure,crossings``
+were then run on it; the crossings check passed after the entries of the sign-off configuration were added.
+
+.. image:: images/r05_final.png
+
+Flow
+====
+
+Global route ended with no overflow. Detailed routing ended with 0 violations; the antenna repair that follows found
+8 violations and then none. The flow's own report after global route gave +0.111 ns of setup at the slow corner and
+-0.069 ns of hold at the fast one.
+
+Sign-off figures
+================
+
+================================= ========================================================================
+item                              figure
+================================= ========================================================================
+setup slack, func, slow           +0.007 ns (typical +2.41 ns, fast +3.27 ns); shift and capture +2.54 ns
+hold slack, func and capture      -0.18 ns (slow), -0.20 ns (typical), -0.19 ns (fast), 33 to 65 endpoints
+hold slack, shift                 -1.71 ns (slow), request word into the pixel side, 61 endpoints
+clk_pix latency, skew             2.92 ns mean, 0.86 ns skew (signoff); latest sink 4.10 ns (flow report)
+port skew                         0.28 ns
+clock pin slew, typical           286 ps on 2 pins in the y0 channel (limit 150 ps)
+placed cells, cell area           34,099, 811,191 um2; utilization 53.1% with macros
+wire length                       2,354 mm on Metal2 to Metal5, nothing on TopMetal1 or TopMetal2
+power on the workload             102.5 mW (clock 34.1 mW, sequential 63.7 mW, macros 2.6 mW)
+static IR drop                    1.6 mV, 0.13% (limit 3%), fed over every TopMetal1 strap
+router markers, antenna           0, clean
+================================= ========================================================================
+
+Passed: placement, macros, grid, routing, antenna, power, ir, parasitics, corners, sdc, exceptions, size and
+crossings. Failed: structure and constrained (the scan pins that this run left open), slack (hold), electrical and
+clocks (slew).
+
+Diagnosis
+=========
+
+* The func hold misses are the SRAM ``A_DIN`` pins fed by the write assembly registers of channels c01 and the
+  like, whose macro hold time is up to 0.87 ns. Repair at global route left them.
+
+* The shift hold misses come from the open scan enables: with ``scan_en`` not yet on the flops, shift mode times the
+  request word (``clk_reg``) into the pixel side (``clk_pix``) as an ordinary path, and the ``clk_pix`` tree is 2 ns
+  later. With the chains stitched, those flops capture from their scan inputs in shift.
+* Electrical: the tree builder drives the window's gated shift clock from one buffer with 32 sinks (fanout limit 8),
+  and one repair net carries 387 fF.
+* The stock tree misses both clock limits of the specification, 3.0 ns of insertion to the latest register and
+  0.6 ns of skew, as r03 showed: its latest sink is 4.10 ns late at the slow corner (flow report after global
+  route), although signoff's mean arrival is 2.92 ns.
+
+Not run
+=======
+
+gatesim, equiv, rtl, goals, faults and record were not run on r05. DRC and LVS were started on its GDS; their result
+is not in this record.

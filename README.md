@@ -6,7 +6,7 @@ from its 5x5 window, thickens thin lines, trims solid interiors through programm
 against each other, and sends a pulse width and justification for every pixel. It is built in IHP SG13G2 for a
 117.5 MHz pixel clock, flat, as one level named `eeu`.
 
-![Placed layout](runs/images/placed.png)
+![Routed layout of run r05](runs/images/r05_final.png)
 
 ## Targets and results
 
@@ -14,28 +14,30 @@ The design is not signed off. Figures are from the runs named in the last column
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | WNS +0.62 ns after global placement, ideal clocks | r02 (1243cfc) |
-| hold at slow and fast | 0 ns or more | -0.55 ns on 1,024 SRAM inputs before repair | r02 |
-| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | signoff bench (57c3131) |
-| latency, pin to pin | 10 cycles, 12 at most | 10, asserted in every bench run | signoff bench (57c3131) |
+| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | setup +0.007 ns (signoff, extracted) | r05 (ce35f13) |
+| hold at slow and fast | 0 ns or more | -0.19 ns on 33 to 65 SRAM inputs (func) | r05 |
+| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | signoff bench (b427229) |
+| latency, pin to pin | 10 cycles, 12 at most | 10, asserted in every bench run | signoff bench (b427229) |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff mutants (b427229) |
 | coverage, lines and branches | 90% each | 100% and 100% | signoff coverage (b427229) |
 | utilization at placement start | 50% | 50.0% | r02 |
 | die aspect | 5:3 (1.66 to 1.673) | 1.6645 (3203 x 1924 um) | r02 |
-| cells | about 31,000 (corrected to 26,000) | 25,633 as placement starts, trim depth 64 | r02 |
-| clock insertion / skew | 3.0 ns / 0.6 ns | no clock tree yet | |
-| static IR drop | 3% per rail | not analysed yet | |
-| spare cells | 3.5% of cell area, 150 um | not placed yet | |
+| cells | about 31,000 (corrected to 26,000 at placement) | 25,633 at placement, 34,099 routed | r02, r05 |
+| clock insertion / skew | 3.0 ns / 0.6 ns | latest sink 4.10 ns (mean 2.92 ns) / 0.86 ns, stock tree builder | r05 |
+| static IR drop | 3% per rail | 0.13% | r05 |
+| spare cells | about 3.5% of cell area, 150 um | 3.1% after the tree, 121 um | r04 |
+| power on the workload | | 102.5 mW | r05 |
 
 ## Status
 
 Closed: the specification, the reference model, the full RTL and the testbench (12 runs, 100% line and branch
 coverage, 26 of 30 mutants caught), constraints for the three modes, and the flow to global placement on the
-designed floorplan, where setup is met at the slow corner with ideal clocks (r02). The flow through clock tree and
-global route (r03), and scan chains with spare cells (r04), have run as trials.
+designed floorplan, where setup is met at the slow corner with ideal clocks (r02). A first routed GDS (r05) meets setup,
+and scan chains with spare cells have run as a trial (r04).
 
-Open: the scripted clock trunk (the stock tree misses the 3.0 ns insertion and 0.6 ns skew limits, r03), detailed
-routing, GDS, extraction and the full sign-off run in every mode, static IR drop, RTL freeze, and the B stepping.
+Open: the scripted clock trunk (the stock tree misses the 3.0 ns insertion and 0.6 ns skew limits, r05), hold on the SRAM inputs, a routed
+run with the scan chains and spares, DRC, LVS, gate simulation and equivalence, the full sign-off run, RTL freeze,
+and the B stepping. `signoff/pending` lists each miss measured so far.
 The design is not signed off.
 
 ## Layout of the repository
