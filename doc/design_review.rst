@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the
-plan. Each fault below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
+The plan was reviewed before design work against the requirements alone. Each fault below was shown with a concrete
+failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan against the requirements added cases 13 to 15. The last column names the testbench run,
 assertion or layout run that covers each fix; runs are named as in the testbench (``+test=NAME``).
 
