@@ -149,3 +149,15 @@ check-spares:
 
 scan-shift:
 	ODB=$(SCAN_ODB) WORK=$(FLOW_DIR)/scan_shift NUM_CORES=$(NUM_CORES) bash scripts/scan_shift.sh
+
+# OWN LAYOUT CHECKS
+GDS ?= $(RESULTS)/6_final.gds
+
+.PHONY: check-topmetal2 check-clock-tree
+
+check-topmetal2:
+	$${PYTHON_EXE:-python3} scripts/check_topmetal2.py $(GDS)
+
+check-clock-tree:
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl

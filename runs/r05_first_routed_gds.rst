@@ -25,7 +25,7 @@ item                              figure
 setup slack, func, slow           +0.007 ns (typical +2.41 ns, fast +3.27 ns); shift and capture +2.54 ns
 hold slack, func and capture      -0.18 ns (slow), -0.20 ns (typical), -0.19 ns (fast), 33 to 65 endpoints
 hold slack, shift                 -1.71 ns (slow), request word into the pixel side, 61 endpoints
-clk_pix latency, skew             2.92 ns mean, 0.86 ns skew (signoff); latest sink 4.10 ns (flow report)
+clk_pix latency, skew             latest sink 3.48 ns, skew 0.88 ns (own script); signoff 2.92 ns, 0.86 ns
 port skew                         0.28 ns
 clock pin slew, typical           286 ps on 2 pins in the y0 channel (limit 150 ps)
 placed cells, cell area           34,099, 811,191 um2; utilization 53.1% with macros
@@ -51,8 +51,8 @@ Diagnosis
 * Electrical: the tree builder drives the window's gated shift clock from one buffer with 32 sinks (fanout limit 8),
   and one repair net carries 387 fF.
 * The stock tree misses both clock limits of the specification, 3.0 ns of insertion to the latest register and
-  0.6 ns of skew, as r03 showed: its latest sink is 4.10 ns late at the slow corner (flow report after global
-  route), although signoff's mean arrival is 2.92 ns.
+  0.6 ns of skew, as r03 showed: ``make check-clock-tree`` on the final database and the flow's SPEF finds the latest
+  sink, an SRAM clock pin in channel c23, 3.48 ns late at the slow corner and 0.88 ns of skew over 7,171 sinks.
 
 Not run
 =======

@@ -23,7 +23,7 @@ The design is not signed off. Figures are from the runs named in the last column
 | utilization at placement start | 50% | 50.0% | r02 |
 | die aspect | 5:3 (1.66 to 1.673) | 1.6645 (3203 x 1924 um) | r02 |
 | cells | about 31,000 (corrected to 26,000 at placement) | 25,633 at placement, 34,099 routed | r02, r05 |
-| clock insertion / skew | 3.0 ns / 0.6 ns | latest sink 4.10 ns (mean 2.92 ns) / 0.86 ns, stock tree builder | r05 |
+| clock insertion / skew | 3.0 ns / 0.6 ns | 3.48 ns / 0.88 ns (own script, flow SPEF), stock tree builder | r05 |
 | static IR drop | 3% per rail | 0.13% | r05 |
 | spare cells | about 3.5% of cell area, 150 um | 3.1% after the tree, 121 um | r04 |
 | power on the workload | | 102.5 mW | r05 |
