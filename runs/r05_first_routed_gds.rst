@@ -57,5 +57,7 @@ Diagnosis
 Not run
 =======
 
-gatesim, equiv, rtl, goals, faults and record were not run on r05. DRC and LVS were started on its GDS; their result
-is not in this record.
+``signoff run --only drc,lvs`` on its GDS: LVS passed (10 of 10 items, 36 minutes; the SRAMs are the kit's black
+boxes). DRC with the main and extra rules had not finished when this record was written.
+
+gatesim, equiv, rtl, goals, faults and record were not run on r05.

@@ -25,6 +25,7 @@ The design is not signed off. Figures are from the runs named in the last column
 | cells | about 31,000 (corrected to 26,000 at placement) | 25,633 at placement, 34,099 routed | r02, r05 |
 | clock insertion / skew | 3.0 ns / 0.6 ns | 3.48 ns / 0.88 ns (own script, flow SPEF), stock tree builder | r05 |
 | static IR drop | 3% per rail | 0.13% | r05 |
+| LVS | clean | clean (SRAMs as the kit's black boxes) | r05 |
 | spare cells | about 3.5% of cell area, 150 um | 3.1% after the tree, 121 um | r04 |
 | power on the workload | | 102.5 mW | r05 |
 
@@ -36,7 +37,7 @@ designed floorplan, where setup is met at the slow corner with ideal clocks (r02
 and scan chains with spare cells have run as a trial (r04).
 
 Open: the scripted clock trunk (the stock tree misses the 3.0 ns insertion and 0.6 ns skew limits, r05), hold on the SRAM inputs, a routed
-run with the scan chains and spares, DRC, LVS, gate simulation and equivalence, the full sign-off run, RTL freeze,
+run with the scan chains and spares, DRC, gate simulation and equivalence, the full sign-off run, RTL freeze,
 and the B stepping. `signoff/pending` lists each miss measured so far.
 The design is not signed off.
 
