@@ -58,6 +58,10 @@ Not run
 =======
 
 ``signoff run --only drc,lvs`` on its GDS: LVS passed (10 of 10 items, 36 minutes; the SRAMs are the kit's black
-boxes). DRC with the main and extra rules had not finished when this record was written.
+boxes). DRC with the main and extra rules had not finished when this record was written. Its finished parts (front end,
+back end, wells and five of the six extra-rule tiles) show two markers, both ``NW.b1`` (PWell at least 1.8 um wide
+between NWells of different nets): at y = 1631 um along the upper edge of SRAM C1 and of SRAM Y1, between the macro's
+NWell and the first row of standard cells above it in the c0/c1 and y0/y1 channels. The 1 um keep-out along the
+channels is too small where a row's NWell faces the macro; the next run widens it.
 
 gatesim, equiv, rtl, goals, faults and record were not run on r05.

@@ -3,4 +3,4 @@ r01,8410c4d,global placement,8.51,-1.16,-68.47,-0.56,471 (GPL estimate),not run,
 r02,1243cfc,global placement,8.51,+0.62,0.00,-0.55,GPL estimate 33% of tiles,not run,651478,25633,trim depth 64; input port restructured; hold misses are the SRAM inputs (1024 endpoints) before repair
 r03,54f2dd8+depth 64,global route,8.51,-0.38,-18.1,+0.030 (fast),0,not run,800363,33366,stock clock tree (CTS_BUF_DISTANCE 200); insertion 3.67 ns mean and spread 0.85 ns over all sinks; RTL before the input-port fix
 r04,1243cfc,clock tree,8.51,+0.053,0.00,met,not run,not run,688759 (at placement),not counted,scan chains and 192 spare clusters inserted before repair; trial in its own build folder
-r05,ce35f13,GDS and partial sign-off,8.51,+0.007 (signoff),0.00,-0.19 (func) / -1.71 (shift),0,0 router markers; LVS clean; KLayout DRC not finished,811191,34099,first routed GDS; stock clock tree; no scan chains or spares; insertion 2.92 ns and skew 0.86 ns by signoff; IR drop 0.13%
+r05,ce35f13,GDS and partial sign-off,8.51,+0.007 (signoff),0.00,-0.19 (func) / -1.71 (shift),0,0 router markers; LVS clean; DRC 2 NW.b1 markers so far (not finished),811191,34099,first routed GDS; stock clock tree; no scan chains or spares; insertion 2.92 ns and skew 0.86 ns by signoff; IR drop 0.13%
