@@ -36,7 +36,7 @@ export EEU_UTILIZATION = 0.5
 export EEU_ASPECT = 1.6667
 export EEU_CORE_MARGIN = 10
 export EEU_MACRO_GAP = 3
-export EEU_CHANNEL_KEEPOUT = 1.0
+export EEU_CHANNEL_KEEPOUT = 2.5
 
 # The die is derived from the scan netlist in the floorplan hook, which replaces this first outline.
 export CORE_UTILIZATION = 50
@@ -46,6 +46,7 @@ export CORE_MARGIN = $(EEU_CORE_MARGIN)
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/scan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/die.tcl
+export TAPCELL_TCL = $(DESIGN_DIR)/rows.tcl
 export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
@@ -70,7 +71,7 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/legalized.tcl
 # trunk's buf_16 stages drove 0.04 pF each and cost 0.12 ns per stage, so they stand twice as far.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.1
 
 # The tree step's own repair runs on constraints read before the tree, whose port delays have no
 # reference register yet. Repair runs in the hook instead, after the constraints are read again.
