@@ -26,7 +26,7 @@ CONSTRAINT_INPUTS = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = FLOORPLAN flow/scan.tcl flow/die.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/supply.tcl flow/lbuf.tcl flow/rows.tcl
 PLACE_INPUTS = PLACEMENT flow/placed.tcl
 DETAIL_PLACE_INPUTS = DETAILED_PLACEMENT flow/legalized.tcl flow/stage_report.tcl
-CTS_INPUTS = CLOCK_TREE flow/clocked.tcl flow/stage_report.tcl
+CTS_INPUTS = CLOCK_TREE flow/trunk.tcl flow/clocked.tcl flow/stage_report.tcl
 GRT_INPUTS = GLOBAL_ROUTE flow/route_layers.tcl flow/routed.tcl flow/stage_report.tcl flow/lbuf.tcl
 ROUTE_INPUTS = DETAILED_ROUTE
 
@@ -161,3 +161,36 @@ check-topmetal2:
 check-clock-tree:
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl
+
+# SIGN-OFF
+# The flow is brought up to date first. The full signoff run and every own check then run whatever
+# the others give, and the target fails at the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spares check-topmetal2 bench-figures
+BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
+
+.PHONY: signoff signoff-run bench-figures bench-figures-cases
+
+signoff: final
+	SCAN_ODB=$(RESULTS)/6_final.odb SPARES_ODB=$(RESULTS)/6_final.odb \
+	  bash scripts/signoff_checks.sh signoff-run $(SIGNOFF_CHECKS)
+
+# Every run empties its folder first, so the full run keeps its own. SIGNOFF_FLAGS=--record writes
+# its figures to runs/signoff.csv.
+signoff-run:
+	signoff run signoff/eeu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+bench-figures:
+	bash scripts/bench_figures.sh $(BENCH_LOGS)
+
+# Doctored workload logs, one below the throughput goal and one a cycle late at a line's end.
+bench-figures-cases:
+	@set -- "bench_workload_slow.log:pixels_per_clock 1.5000, below 1.99" \
+	  "bench_workload_late.log:line_end_latency_cycles 13, specified 12"; \
+	for case in "$$@"; do \
+	  log=tests/cases/$${case%%:*}; \
+	  if output=$$(bash scripts/bench_figures.sh $$log); then echo "$$output"; echo "$$log passed, a failure was expected"; exit 1; fi; \
+	  grep -qF "$${case#*:}" <<< "$$output" || { echo "$$output"; echo "$$log failed without '$${case#*:}'"; exit 1; }; \
+	  echo "$$log fails as expected: $${case#*:}"; \
+	done

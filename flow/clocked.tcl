@@ -8,6 +8,169 @@ read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
 estimate_parasitics -placement
 report_stage 4_1_cts_tree clk_pix
 
+# CLOCK FANOUT
+# The tree builder drives up to 32 leaf buffers from one root on the compact window clocks,
+# against the fanout limit of 8. Such loads are split, in order of x, among new buffers.
+set block [ord::get_db_block]
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set name clkbuf_fanout_$split_count
+    set split [odb::dbInst_create $block [$inst getMaster] $name]
+    $split setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $split setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$split findITerm X] connect $branch
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$split findITerm A] connect $net
+    incr split_count
+  }
+}
+puts "clock fanout buffers: $split_count"
+
+# TAP BALANCE
+# The gated branches run through a clock gate and a tree of their own, so their taps arrive
+# later than the plain ones. Every tap whose sinks arrive earlier on average than the latest
+# tap's gets buffers ahead of it, one for each padding step that the gap holds.
+proc tap_sinks {tap} {
+  set sinks {}
+  set pending [list [[$tap findITerm X] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|slgcp|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set pad_master [[ord::get_db] findMaster $::env(EEU_CLOCK_BUFFER)]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(channel|core)_[a-z0-9_]+$} [$inst getName]] && ![regexp {repeater} [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+set tap_pins [dict create]
+foreach tap $taps {
+  dict set tap_pins [$tap getName] [tap_sinks $tap]
+}
+set padded 0
+foreach round {1 2 3} {
+  set means [dict create]
+  foreach tap $taps {
+    dict set means [$tap getName] [mean_arrival [dict get $tap_pins [$tap getName]]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  foreach tap $taps {
+    set gap [expr {$latest - [dict get $means [$tap getName]]}]
+    set count [expr {int(floor($gap / $::env(EEU_CLOCK_PAD_STEP) + 0.25))}]
+    puts [format "round %d tap %-28s mean %6.3f ns, %d pads" $round [$tap getName] [dict get $means [$tap getName]] $count]
+    set input [$tap findITerm A]
+    lassign [$input getAvgXY] found x y
+    for {set step 0} {$step < $count} {incr step} {
+      set net [$input getNet]
+      set name clkbuf_pad_$padded
+      set pad [odb::dbInst_create $block $pad_master $name]
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      [$pad findITerm A] connect $net
+      $input disconnect
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$pad findITerm X] connect $output
+      $input connect $output
+      incr padded
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "clock pad buffers: $padded"
+
+# MACRO DATA DELAY
+# The macros need A_DIN held about 1 ns past the clock at the slow corner and have 0.9 ns to
+# spare on its setup, so each data net gets a delay cell beside the macro ahead of hold repair.
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delayed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match {A_DIN*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set name hold_macro_$delayed
+    set inst [odb::dbInst_create $block $delay_cell $name]
+    lassign [$iterm getAvgXY] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $iterm disconnect
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block $name]
+    [$inst findITerm X] connect $output
+    $iterm connect $output
+    incr delayed
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "delay cells on macro data inputs: $delayed"
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

@@ -71,6 +71,15 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/legalized.tcl
 # trunk's buf_16 stages drove 0.04 pF each and cost 0.12 ns per stage, so they stand twice as far.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
+
+# The trunk runs from a buffer at the pin to the die centre, with a repeater every 500 um, and
+# splits into the two macro columns and the north and south core halves. The tree builder works
+# below one tap per channel and per core region.
+export EEU_CLOCK_BUFFER = sg13g2_buf_16
+export EEU_TRUNK_REPEATER_DISTANCE = 500
+export EEU_CORE_TAP_COLUMNS = 4
+export EEU_CLOCK_PAD_STEP = 0.12
+export PRE_CTS_TCL = $(DESIGN_DIR)/trunk.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # The tree step's own repair runs on constraints read before the tree, whose port delays have no
