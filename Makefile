@@ -112,12 +112,13 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # TESTS
-# The landing checks: signoff's lock, design and bench checks, the four-state check, the flow
-# through global placement, signoff --early on the placed database and the floorplan check.
+# The landing checks: signoff's lock, design, bench, mutant and coverage checks, the four-state
+# check, the flow through global placement, signoff --early on the placed database and the
+# floorplan check.
 .PHONY: test bench fourstate early check-trap-enables
 
 bench:
-	signoff run signoff/eeu.toml --only lock,design,bench,mutants
+	signoff run signoff/eeu.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 fourstate:
 	bash scripts/fourstate.sh
