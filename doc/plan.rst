@@ -310,7 +310,9 @@ edge. They pair up face to face (R0 above, MX below) around a horizontal channel
 
 With the cell area of run r02 (651,000 um2 at placement, trim tables of 64 entries) the core is 3182 x 1901 um and
 the channels are 90.4 um tall. A channel must stay at least 75 um tall to hold its two port modules and their hold
-delay cells. The west column holds C0 to C3 and M0 to M3 from the north, the east column Y0 to Y3 and
+delay cells. Placement and rows keep 2.5 um from every macro edge. A macro's NWell reaches 0.225 um past its edge and
+a flipped row's NWell 0.39 um below the row, and the PWell between them must be 1.8 um wide (rule NW.b1), which a
+keep-out of 1 um broke at two macros (run r05). The west column holds C0 to C3 and M0 to M3 from the north, the east column Y0 to Y3 and
 K0 to K3. Each plane owns the two channels of its half column, and its units sit at their mouths. The trap unit sits
 at the centre, equally far from the four planes.
 
@@ -329,10 +331,28 @@ drop of this grid is still to be analysed against the 3% limit.
 Clock tree
 ----------
 
-``clk_pix`` enters at the southwest corner. A trunk with a non-default rule runs to the die centre, splits in two
-buffer levels to the four plane regions and the eight channels, and the tree builder works below those taps.
+``clk_pix`` enters at the southwest corner. Its trunk and split are placed by script before the tree builder runs:
+
+* a root buffer beside the pin and repeaters (``sg13g2_buf_16``) at most 500 um apart on the line to the die centre,
+* a split buffer at the centre that drives four branch buffers, one for each macro column and one for each of the
+  north and south halves of the core,
+* a tap for every channel and for each of eight core regions (four columns and two rows of equal sink counts), fed
+  from its branch through repeaters where it lies more than 500 um away.
+
+The trunk and split nets carry a non-default rule of double width and spacing. Each channel or core region has up to
+three taps side by side: one for its flops, one for its clock gates and one for its macros. The gated branches then
+start early, and the macros get no separate tree of the tree builder's own. The tree builder works below the taps and
+behind every clock gate. The gated branches still arrive later than the plain ones, so once the trees are built every
+tap whose sinks arrive earlier on average than the latest tap's gets a buffer ahead of it for each 0.12 ns of the gap,
+in three rounds. Where the tree builder leaves more than eight loads on one buffer (it did so on the compact window
+clocks), the loads are split among new buffers before the balance.
+
 ``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
 the slow corner, counted over every ``clk_pix`` sink, macro clock pins included.
+
+The macros need ``A_DIN`` held about 1 ns after the clock at the slow corner and accept it up to 0.9 ns after the
+clock for setup. Every ``A_DIN`` net therefore gets a delay cell (``sg13g2_dlygate4sd3_1``) beside its macro once the
+tree is built, and hold repair at the slow and fast corners, with a margin of 0.1 ns, does the rest.
 
 Size
 ====

@@ -92,6 +92,29 @@ foreach iterm $sinks {
 }
 puts "clk_pix sinks [llength $sinks]"
 
+# CLOCK GATES
+# Each clock gate moves to the centre of the registers that it drives, so that its gated
+# branch stays short and the gate joins the tap of its registers' region.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [centroid $loads] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr moved
+}
+puts "clock gates moved to their registers: $moved"
+
 # REGIONS
 # Channel sinks lie inside a macro column's x range and go to the nearest channel in y. The
 # rest form the core, cut into columns and rows of equal sink counts.
