@@ -79,6 +79,7 @@ export EEU_CLOCK_BUFFER = sg13g2_buf_16
 export EEU_TRUNK_REPEATER_DISTANCE = 500
 export EEU_CORE_TAP_COLUMNS = 4
 export EEU_CLOCK_PAD_STEP = 0.12
+export EEU_GATE_SPAN = 200
 export PRE_CTS_TCL = $(DESIGN_DIR)/trunk.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -60,6 +60,84 @@ proc reach {name from to net} {
   return $net
 }
 
+# CLOCK GATES
+# A gate whose registers spread wider than the gate span is cloned, with the registers shared
+# among the clones in order along their longer side. The line buffers' working registers lie
+# along 650 um of macro edge and the input port's beat registers across the core, and one gate
+# for each gave gated branches of three and four levels.
+set span_limit [expr {round($::env(EEU_GATE_SPAN) * $dbu)}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [xy $iterm] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set parts [expr {int(ceil(double($width + $height) / $span_limit))}]
+  if {$parts < 2} {
+    continue
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} {
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$part"]
+    $clone setLocation {*}[lrange [lindex $group 0] 0 1]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block "[$gated getName]_clone_$part"]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr clones
+  }
+}
+puts "clock gate clones: $clones"
+
+# Each clock gate moves to the centre of the registers that it drives, so that its gated
+# branch stays short and the gate joins the tap of its registers' region.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [centroid $loads] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr moved
+}
+puts "clock gates moved to their registers: $moved"
+
 # SINKS
 # Every clock pin that clk_pix reaches, through any buffer that placement repair put on the
 # port's net. Those buffers are removed.
@@ -91,29 +169,6 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 puts "clk_pix sinks [llength $sinks]"
-
-# CLOCK GATES
-# Each clock gate moves to the centre of the registers that it drives, so that its gated
-# branch stays short and the gate joins the tap of its registers' region.
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
-    }
-  }
-  if {![llength $loads]} {
-    continue
-  }
-  lassign [centroid $loads] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-  incr moved
-}
-puts "clock gates moved to their registers: $moved"
 
 # REGIONS
 # Channel sinks lie inside a macro column's x range and go to the nearest channel in y. The
