@@ -139,10 +139,13 @@ foreach round {1 2 3} {
 }
 puts "clock pad buffers: $padded"
 
-# MACRO DATA DELAY
-# The macros need A_DIN held about 1 ns past the clock at the slow corner and have 0.9 ns to
-# spare on its setup, so each data net gets a delay cell beside the macro ahead of hold repair.
+# MACRO INPUT DELAY
+# The macros need their inputs held well past the clock at the slow corner (A_DIN 1.05 ns,
+# A_ADDR 0.85 ns, the strobes 0.4 ns) and have setup to spare on them. Placement parasitics
+# make the long address nets look slow enough for hold, and global route then found A_ADDR
+# 0.62 ns short, so every such net gets delay cells beside its macro ahead of hold repair.
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_counts {A_DIN 1 A_ADDR 2 A_WEN 1 A_MEN 1 A_REN 1}
 set delayed 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -150,26 +153,39 @@ foreach macro [$block getInsts] {
   }
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match {A_DIN*} [[$iterm getMTerm] getName]]} {
+    regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] "" pin
+    if {$net eq "NULL" || ![dict exists $delay_counts $pin]} {
       continue
     }
-    set name hold_macro_$delayed
-    set inst [odb::dbInst_create $block $delay_cell $name]
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $iterm disconnect
-    [$inst findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
-    [$inst findITerm X] connect $output
-    $iterm connect $output
-    incr delayed
+    for {set step 0} {$step < [dict get $delay_counts $pin]} {incr step} {
+      set name hold_macro_$delayed
+      set inst [odb::dbInst_create $block $delay_cell $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set net [$iterm getNet]
+      $iterm disconnect
+      [$inst findITerm A] connect $net
+      set output [odb::dbNet_create $block $name]
+      [$inst findITerm X] connect $output
+      $iterm connect $output
+      incr delayed
+    }
   }
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
-puts "delay cells on macro data inputs: $delayed"
+puts "delay cells on macro inputs: $delayed"
 
 # TIMING REPAIR
 repair_timing_helper

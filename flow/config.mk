@@ -81,7 +81,7 @@ export EEU_CORE_TAP_COLUMNS = 4
 export EEU_CLOCK_PAD_STEP = 0.12
 export EEU_GATE_SPAN = 200
 export PRE_CTS_TCL = $(DESIGN_DIR)/trunk.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 
 # The tree step's own repair runs on constraints read before the tree, whose port delays have no
 # reference register yet. Repair runs in the hook instead, after the constraints are read again.
@@ -95,6 +95,7 @@ export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+export EEU_ROUTE_HOLD_MARGIN = 0.05
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/routed.tcl
 
 # Global route keeps going with overflow, so that its database and maps can be read. The grt
