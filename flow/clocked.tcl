@@ -8,6 +8,14 @@ read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
 estimate_parasitics -placement
 report_stage 4_1_cts_tree clk_pix
 
+# CLOCK WIRES
+# The estimate's clock wire (2.5 ohm/um) made the long trunk and branch nets twice as slow as the
+# extracted layout of r08, where they run on Metal4 and Metal5. Taps balanced on it arrived 0.58 ns
+# apart once extracted. With Metal5's resistance and capacitance the taps' mean arrivals follow
+# the extracted ones (correlation 0.98), so the balance and the repair below use them.
+set_wire_rc -clock -layer $::env(EEU_CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
 # CLOCK FANOUT
 # The tree builder drives up to 32 leaf buffers from one root on the compact window clocks,
 # against the fanout limit of 8. Such loads are split, in order of x, among new buffers.
@@ -45,7 +53,7 @@ foreach inst [$block getInsts] {
     set split [odb::dbInst_create $block [$inst getMaster] $name]
     $split setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $split setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block clknet_fanout_$split_count]
     $branch setSigType CLOCK
     [$split findITerm X] connect $branch
     foreach load $group {
@@ -128,7 +136,7 @@ foreach round {1 2 3} {
       $pad setPlacementStatus PLACED
       [$pad findITerm A] connect $net
       $input disconnect
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block clknet_pad_$padded]
       $output setSigType CLOCK
       [$pad findITerm X] connect $output
       $input connect $output
@@ -175,7 +183,7 @@ foreach macro [$block getInsts] {
       set net [$iterm getNet]
       $iterm disconnect
       [$inst findITerm A] connect $net
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block net_$name]
       [$inst findITerm X] connect $output
       $iterm connect $output
       incr delayed

@@ -27,7 +27,8 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Places a clock buffer at a point and gives its output a new net. Returns the output net.
+# Places a clock buffer at a point and gives its output a new net. Returns the output net. Nets
+# never take an instance's name, which would clash in the netlist and in the SPEF.
 proc add_buffer {name point input_net {rule 1}} {
   global block buffer trunk_nets
   set inst [odb::dbInst_create $block $buffer $name]
@@ -35,7 +36,7 @@ proc add_buffer {name point input_net {rule 1}} {
   $inst setLocation [expr {$x - [$buffer getWidth] / 2}] [expr {$y - [$buffer getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block [regsub {^clkbuf_} $name clknet_]]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   if {$rule} {
