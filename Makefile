@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Files and config sections that each stage reads besides the previous stage's database.
 SYNTH_INPUTS = DESIGN SYNTHESIS flow/strict_sdc.tcl
-CONSTRAINT_INPUTS = $(wildcard constraints/*.sdc)
+CONSTRAINT_INPUTS = constraints/eeu_flow.sdc constraints/eeu_common.sdc constraints/eeu_crossings.sdc
 FLOORPLAN_INPUTS = FLOORPLAN flow/scan.tcl flow/die.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/supply.tcl flow/lbuf.tcl flow/rows.tcl
 PLACE_INPUTS = PLACEMENT flow/placed.tcl
 DETAIL_PLACE_INPUTS = DETAILED_PLACEMENT flow/legalized.tcl flow/stage_report.tcl

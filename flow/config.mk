@@ -64,6 +64,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/placed.tcl
 
 # DETAILED PLACEMENT
+# Sign-off extracts the slow corner with 12% more capacitance than the nominal rules, which left
+# 25 pins over the 300 fF limit on r08, so repair keeps 20% in hand on capacitance and slew.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/legalized.tcl
 
 # CLOCK TREE
@@ -96,7 +100,7 @@ export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
-export EEU_ROUTE_HOLD_MARGIN = 0.05
+export EEU_ROUTE_HOLD_MARGIN = 0.1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/routed.tcl
 
 # Global route keeps going with overflow, so that its database and maps can be read. The grt

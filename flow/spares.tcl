@@ -206,8 +206,12 @@ foreach site $sites {
   lappend spare_flops [list $flop [expr {abs($center_x - $register_x) + abs($center_y - $register_y)}]]
   [$flop findITerm Q] connect [odb::dbNet_create $block ${name}_q]
 
-  # The flop stays free of dont_touch, because the tree builder stops on such a sink (ODB-0370).
+  # Supplies are connected here, because global connection passes over dont_touch cells. The
+  # flop stays free of dont_touch, because the tree builder stops on such a sink (ODB-0370).
   dict for {role inst} $cells {
+    foreach {pin supply} {VDD VDD VSS VSS} {
+      [$inst findITerm $pin] connect [$block findNet $supply]
+    }
     if {$role ne "flop"} {
       $inst setDoNotTouch 1
     }
