@@ -8,5 +8,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester pulses one clock per capture, so the crossings keep their functional bounds.
+set scan_inputs_timed 0
 source [file join [file dirname [info script]] eeu_common.sdc]
 source [file join [file dirname [info script]] eeu_crossings.sdc]
+
+# SCAN INPUTS
+# With scan_en low every register takes its functional input, so the scan inputs reach no
+# register that captures. A budget from the pixel clock would cross into a chain that starts in
+# the clk_reg domain, so they have none here and are bounded like the resets instead.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]

@@ -43,10 +43,14 @@ set_output_delay {*}$reg_clock -max 9.0 $register_outputs
 set_output_delay {*}$reg_clock -min 0.0 $register_outputs
 
 # TEST
+# A mode in which no register captures the scan inputs sets scan_inputs_timed to 0.
 set test_budget [expr {0.4 * $pix_period}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$pix_clock -max $test_budget $test_inputs
-set_input_delay {*}$pix_clock -min 0.0 $test_inputs
+set test_inputs {scan_en test_mode}
+if {![info exists scan_inputs_timed] || $scan_inputs_timed} {
+  lappend test_inputs {scan_in[*]}
+}
+set_input_delay {*}$pix_clock -max $test_budget [get_ports $test_inputs]
+set_input_delay {*}$pix_clock -min 0.0 [get_ports $test_inputs]
 set_output_delay {*}$pix_clock -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$pix_clock -min 0.0 [get_ports {scan_out[*]}]
 

@@ -294,6 +294,11 @@ shift    scan_en 1, test_mode 1  both 40 ns
 capture  scan_en 0, test_mode 1  both 40 ns, one pulsed per pattern
 ======== ======================= ========================================
 
+The scan ports have 40% of the period as their budget in every mode, from the mean ``clk_pix`` arrival. In shift
+every register takes its scan input, so paths into functional inputs between the two clocks are not timed there. In
+capture the scan inputs reach no capturing register and are not timed either. A chain passes from ``clk_reg``
+registers to ``clk_pix`` registers through a lockup latch, and no chain ends on a synchroniser's first stage.
+
 Floorplan
 =========
 

@@ -22,7 +22,8 @@ name = "capture"
 sdc = ["constraints/eeu_capture.sdc"]
 
 # Port budgets in the scan modes, which the specification leaves to the tester: the functional
-# budgets are kept, at the 40 ns scan period.
+# budgets are kept, at the 40 ns scan period. The scan ports have 40% of the period, except scan_in in
+# capture, which no register captures there.
 [[timing.port]]
 name = "s_axis_*"
 modes = ["shift", "capture"]
@@ -39,6 +40,23 @@ name = "reg_*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.404]
+output_ns = [0.0, 3.404]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 16.0]
 
 # SCAN
 [[inserted]]
@@ -89,3 +107,9 @@ scheme = "other"
 from = ["rst_pix_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "test_mode takes the reset ports past their synchronisers; the tester holds them steady while it shifts and captures"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["capture"]
+reason = "scan_en is low in capture, so the scan inputs reach only scan data pins that no register selects; bounded by a maximum delay"
