@@ -30,7 +30,7 @@ CTS_INPUTS = CLOCK_TREE flow/trunk.tcl flow/clocked.tcl flow/stage_report.tcl
 GRT_INPUTS = GLOBAL_ROUTE flow/route_layers.tcl flow/routed.tcl flow/stage_report.tcl flow/lbuf.tcl
 ROUTE_INPUTS = DETAILED_ROUTE
 
-.PHONY: synth floorplan place detail-place cts grt route final check-floorplan images clean sources
+.PHONY: synth floorplan place detail-place cts grt route final check-floorplan images final-image clean sources
 
 # SOURCES
 # Inputs are copied into the build folder only when their content differs, so that file dates
@@ -107,6 +107,11 @@ images:
 	@test -n "$(IMAGE_ODB)" || { echo "no database in $(RESULTS)"; exit 1; }
 	ODB=$(IMAGE_ODB) IMAGES=$(FLOW_DIR)/images QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/layout_images.tcl
+
+# The routed picture in runs/ is the flow's own view of the final routing, made smaller.
+final-image:
+	@mkdir -p $(FLOW_DIR)/images
+	convert $(REPORTS)/final_routing.webp.png -resize 800x800 -colors 64 -strip $(FLOW_DIR)/images/final.png
 
 clean:
 	rm -rf $(FLOW_DIR)

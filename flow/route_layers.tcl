@@ -11,12 +11,3 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Global-route parasitics come close to the extracted ones, so hold repair here keeps a smaller
 # margin than the tree stage, whose margin covers the error of the placement estimate.
 set ::env(HOLD_SLACK_MARGIN) $::env(EEU_ROUTE_HOLD_MARGIN)
-
-# REPAIR LIMIT
-# Hold repair here follows every buffer with a detailed placement and an incremental route. On
-# r10 it spent 25 minutes on one scan input that stayed 0.077 ns short of the margin after the
-# other endpoints were done, so its iterations are capped.
-rename repair_timing_helper repair_timing_helper_unlimited
-proc repair_timing_helper {args} {
-  repair_timing_helper_unlimited -max_iterations $::env(EEU_ROUTE_REPAIR_ITERATIONS) {*}$args
-}

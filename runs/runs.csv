@@ -4,3 +4,6 @@ r02,1243cfc,global placement,8.51,+0.62,0.00,-0.55,GPL estimate 33% of tiles,not
 r03,54f2dd8+depth 64,global route,8.51,-0.38,-18.1,+0.030 (fast),0,not run,800363,33366,stock clock tree (CTS_BUF_DISTANCE 200); insertion 3.67 ns mean and spread 0.85 ns over all sinks; RTL before the input-port fix
 r04,1243cfc,clock tree,8.51,+0.053,0.00,met,not run,not run,688759 (at placement),not counted,scan chains and 192 spare clusters inserted before repair; trial in its own build folder
 r05,ce35f13,GDS and partial sign-off,8.51,+0.007 (signoff),0.00,-0.19 (func) / -1.71 (shift),0,0 router markers; LVS clean; DRC 2 NW.b1 markers so far (not finished),811191,34099,first routed GDS; stock clock tree; no scan chains or spares; insertion 2.92 ns and skew 0.86 ns by signoff; IR drop 0.13%
+r06,42e07ea,global route (stopped),8.51,-0.086 (GRT),n/a,-0.147 (GRT repair),0,not run,853973 (tree stage),37200 (tree stage),first run with chains and spares; stock tree 4.05 ns latest and 0.76 ns spread at the tree stage; hold repair at global route too slow; stopped by the session's end
+r07,b17882a,global route (stopped),8.51,met at GRT before repair,0.00,-0.231 (GRT before repair),0,not run,not counted,not counted,scripted trunk and taps; tree stage 3.36 ns latest and 0.48 ns spread (estimate); A_ADDR hold 0.62 ns short at global route; stopped
+r08,7e8c11c,GDS and full sign-off,8.51,+0.102 (signoff),0.00,-0.062 (19 scan inputs fast),0,0 router markers; LVS clean; DRC wells and back end 0 markers,897014 (GRT),39818 (GRT),ICG clones and delay cells on macro inputs; own clock script 2.48 ns latest and 0.62 ns skew; netlist name clash stopped the logic checks; spares unpowered; 33 slew and 25 capacitance pins over
