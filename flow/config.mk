@@ -101,6 +101,7 @@ export SKIP_REPORT_METRICS = 1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
 export EEU_ROUTE_HOLD_MARGIN = 0.05
+export EEU_ROUTE_REPAIR_PASSES = 2
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/routed.tcl
 
 # Global route keeps going with overflow, so that its database and maps can be read. The grt

@@ -6,40 +6,48 @@ from its 5x5 window, thickens thin lines, trims solid interiors through programm
 against each other, and sends a pulse width and justification for every pixel. It is built in IHP SG13G2 for a
 117.5 MHz pixel clock, flat, as one level named `eeu`.
 
-![Routed layout of run r05](runs/images/r05_final.png)
+![Routed layout of run r08](runs/images/r08_final.png)
 
 ## Targets and results
 
-The design is not signed off. Figures are from the runs named in the last column (records in `runs/`).
+The design is not signed off. The layout figures come from run r08 (commit 7e8c11c), the first routed GDS with the
+scan chains, the spare cells and the scripted clock tree, on which `signoff run signoff/eeu.toml` was run in full.
+Its record in `runs/` says what failed and what was changed after it. The function figures come from the bench on
+the frozen RTL.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | setup +0.007 ns (signoff, extracted) | r05 (ce35f13) |
-| hold at slow and fast | 0 ns or more | -0.19 ns on 33 to 65 SRAM inputs (func) | r05 |
-| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | signoff bench (b427229) |
-| latency, pin to pin | 10 cycles, 12 at most | 10, asserted in every bench run | signoff bench (b427229) |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff mutants (b427229) |
-| coverage, lines and branches | 90% each | 100% and 100% | signoff coverage (b427229) |
-| utilization at placement start | 50% | 50.0% | r02 |
-| die aspect | 5:3 (1.66 to 1.673) | 1.6645 (3203 x 1924 um) | r02 |
-| cells | about 31,000 (corrected to 26,000 at placement) | 25,633 at placement, 34,099 routed | r02, r05 |
-| clock insertion / skew | 3.0 ns / 0.6 ns | 3.48 ns / 0.88 ns (own script, flow SPEF), stock tree builder | r05 |
-| static IR drop | 3% per rail | 0.13% | r05 |
-| LVS | clean | clean (SRAMs as the kit's black boxes) | r05 |
-| spare cells | about 3.5% of cell area, 150 um | 3.1% after the tree, 121 um | r04 |
-| power on the workload | | 102.5 mW | r05 |
+| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | setup met in every mode and corner, +0.10 ns worst | r08, sign-off with the final constraints |
+| hold at slow and fast, every mode | 0 ns or more | -0.062 ns on 19 scan inputs at fast; macro inputs met | r08, sign-off |
+| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | sign-off bench, r08 |
+| latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, measured and asserted in every bench run | sign-off bench, r08 |
+| mutants caught | 85%, 70% in control | 90% (27 of 30), 100% (20 of 20) | sign-off mutants, r08 |
+| coverage, lines and branches | 90% each | 100% and 100%, no exclusions | sign-off coverage, r08 |
+| utilization at placement start | 50% | 50.0% (623,682 um2 of cells) | RTL freeze, r02 and r07 |
+| die and outline | 5:3 (1.66 to 1.673) | 3202.56 x 1924.02 um, aspect 1.6645 | RTL freeze |
+| cells | about 31,000 (corrected to 26,000 at placement) | 25,633 at placement, 39,818 after global route | r08 |
+| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.48 ns / 0.62 ns (own script, flow SPEF) | r08 |
+| static IR drop | 3% per rail | 0.13% | r05 (errored on r08, see its record) |
+| DRC and LVS | clean | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | r08, sign-off |
+| spare cells | about 3.5% of cell area, 150 um | 2.95% of cell area after the tree and repair, 124 um | r08, own check |
+| TopMetal2 | nothing drawn | nothing drawn | r08, own check |
+| power on the workload | | 102.5 mW | r05 (errored on r08) |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL and the testbench (12 runs, 100% line and branch
-coverage, 26 of 30 mutants caught), constraints for the three modes, and the flow to global placement on the
-designed floorplan, where setup is met at the slow corner with ideal clocks (r02). A first routed GDS (r05) meets setup,
-and scan chains with spare cells have run as a trial (r04).
+RTL freeze is declared at commit 1243cfc, with 623,682 um2 of cells as placement starts and a die of 3202.56 x
+1924.02 um (5:3 outline, aspect 1.6645) from 50% utilization (`runs/rtl_freeze.rst`). Since then an RTL change needs a
+reason from a report, a review or a failing test.
 
-Open: the scripted clock trunk (the stock tree misses the 3.0 ns insertion and 0.6 ns skew limits, r05), hold on the SRAM inputs, a routed
-run with the scan chains and spares, DRC, gate simulation and equivalence, the full sign-off run, RTL freeze,
-and the B stepping. `signoff/pending` lists each miss measured so far.
-The design is not signed off.
+Closed: the specification, the reference model, the RTL and the testbench (12 runs, 100% line and branch coverage),
+constraints for the three modes, the floorplan, scan chains with lockup latch and spare clusters, the scripted
+clock trunk with its taps and balance, and a routed GDS with everything in it (r08), on which a full sign-off run was
+made.
+
+Open: `signoff/pending` lists every miss of that run with its figure. Its netlist declared some names both as a net
+and as an instance, which stopped the logic, power and drop checks, and its spare cells had no supply. Both are
+fixed in the flow, as are the electrical and scan-constraint misses, and run r10 takes them to a new GDS. The
+B stepping is later work.
 
 ## Layout of the repository
 
@@ -64,7 +72,9 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: signoff lock, design and bench, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
+| `make test` | the landing checks: signoff lock, design, bench, mutants and coverage, the bench's latency and throughput figures, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
+| `make final` | the flow to GDS into `build/flow` |
+| `make signoff` | `make final`, then `signoff run signoff/eeu.toml` in full and the project's own checks: scan shift and capture simulation, four-state simulation, clock insertion and skew, floorplan and outline, spare cells, TopMetal2, bench figures |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 
