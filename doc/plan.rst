@@ -355,9 +355,11 @@ clocks), the loads are split among new buffers before the balance.
 ``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
 the slow corner, counted over every ``clk_pix`` sink, macro clock pins included.
 
-The macros need ``A_DIN`` held about 1 ns after the clock at the slow corner and accept it up to 0.9 ns after the
-clock for setup. Every ``A_DIN`` net therefore gets a delay cell (``sg13g2_dlygate4sd3_1``) beside its macro once the
-tree is built, and hold repair at the slow and fast corners, with a margin of 0.1 ns, does the rest.
+The macros need their inputs held well past the clock at the slow corner (``A_DIN`` about 1 ns, ``A_ADDR``
+0.85 ns, the strobes 0.4 ns) and have setup to spare on them. Every such net therefore gets delay cells
+(``sg13g2_dlygate4sd3_1``) beside its macro once the tree is built, two on ``A_ADDR`` and one on the others. Hold
+repair at the slow and fast corners does the rest, with a margin of 0.15 ns at the tree stage, where the placement
+estimate is still coarse, and 0.05 ns at global route.
 
 Size
 ====

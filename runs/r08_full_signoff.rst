@@ -77,7 +77,10 @@ Diagnosis and fix
 * Spares: global connection passes over dont_touch cells, so the spare hook now connects their supplies itself.
 * Electrical: sign-off extracts the slow corner with 12% more capacitance than the nominal rules. Repair now keeps
   20% in hand on capacitance and slew (``CAP_MARGIN``, ``SLEW_MARGIN``).
-* Scan input hold at the fast corner: global route repairs hold to 0.1 ns instead of 0.05 ns.
+* Scan input hold at the fast corner: a margin of 0.1 ns at global route was tried in r10 and abandoned, because
+  the repair there, with a detailed placement and an incremental route after every buffer, went on for over 120
+  iterations on one scan input that it could not raise. The margin stays 0.05 ns and that repair stops after two
+  passes. These misses remain open.
 * Shift: every register takes its scan input there, so functional inputs between the two clocks are bounded like
   crossings and have no hold check. Capture: the scan inputs reach no capturing register, so they lose their budget
   from the pixel clock and are bounded like the resets, with a crossing entry of scheme ``other``. The scan ports got
