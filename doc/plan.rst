@@ -344,12 +344,15 @@ Clock tree
 * a tap for every channel and for each of eight core regions (four columns and two rows of equal sink counts), fed
   from its branch through repeaters where it lies more than 500 um away.
 
-The trunk and split nets carry a non-default rule of double width and spacing. Each channel or core region has up to
+Before the trunk is placed, every clock gate moves to the centre of the registers that it drives, and a gate whose
+registers spread over more than 200 um is cloned along them (the line buffers' working registers lie along 650 um of
+macro edge). The trunk and split nets carry a non-default rule of double width and spacing. Each channel or core region has up to
 three taps side by side: one for its flops, one for its clock gates and one for its macros. The gated branches then
 start early, and the macros get no separate tree of the tree builder's own. The tree builder works below the taps and
 behind every clock gate. The gated branches still arrive later than the plain ones, so once the trees are built every
-tap whose sinks arrive earlier on average than the latest tap's gets a buffer ahead of it for each 0.12 ns of the gap,
-in three rounds. Where the tree builder leaves more than eight loads on one buffer (it did so on the compact window
+tap whose sinks arrive earlier on average than the latest tap's gets a buffer ahead of it for each 0.1 ns of the gap,
+in three rounds. The arrivals for this balance are estimated with Metal5's resistance and capacitance on the clock
+wires, because the default estimate made the long trunk and branch nets twice as slow as extracted (run r08). Where the tree builder leaves more than eight loads on one buffer (it did so on the compact window
 clocks), the loads are split among new buffers before the balance.
 
 ``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
