@@ -25,3 +25,76 @@ Tree stage
 Balanced on Metal5 clock wires, with 158 pad buffers, the tree stage estimated 2.53 ns latest and 0.42 ns of
 spread (slow corner, placement parasitics). Global route's own parasitics read 3.32 ns and 0.82 ns. On r08 the
 same reading was 3.29 ns and 0.62 ns, against 2.48 ns and 0.62 ns extracted.
+
+Detailed route ended without violations. Antenna repair took three rounds of the router and left 2 violations.
+
+.. image:: images/r10_final.png
+
+Clock tree
+==========
+
+``make check-clock-tree`` on the final database and the flow's SPEF, which now reads without warnings::
+
+   sinks 7361  earliest 2.207 ns  latest 2.768 ns (u_lbuf_y0.retimed_word[48]$_DFF_PN0_/CLK)  skew 0.561 ns
+   CLOCK TREE PASS
+
+============================= ============ ============
+clk_pix at the slow corner    r08          r10
+============================= ============ ============
+latest sink                   2.481 ns     2.768 ns
+skew over 7,361 sinks         0.620 ns     0.561 ns
+============================= ============ ============
+
+Own checks
+==========
+
+* ``make scan-shift`` on the final database: 8 chains of 925 or 926 cells, every bit shifted through, capture with
+  ``clk_pix`` alone and with ``clk_reg`` alone, 0 wrong. It passes.
+* ``make check-spares``: 192 clusters, 2.99% of the cell area after the tree and repair, and 124.4 um from the
+  farthest logic cell to a cluster. It passes.
+* ``make check-topmetal2``: nothing on TopMetal2. It passes.
+
+Sign-off
+========
+
+``signoff run --only`` with every check except DRC and the RTL-only ones (mutants, coverage) on r10, with the
+configuration of its commit:
+
+=============== =============================================================================================
+check           result on r10
+=============== =============================================================================================
+lock, design,   pass
+size, bench,
+goals
+equiv, rtl,     pass; the bench passes on the final netlist with scan_en held low
+gatesim
+structure       pass but for the three rows of r05 still on the pending list
+crossings       pass with the entry for ``scan_in`` in capture taken out. The first run found that it matched no
+                crossing (``--only crossings`` again)
+placement,      pass
+macros, grid,
+routing,
+corners,
+parasitics,
+clocks, sdc,
+constrained,
+exceptions
+power, ir       pass; @POWER@ mW on the workload, 0.06% static drop on each rail
+lvs             @LVS@
+antenna         fail: ``clknet_4_11__leaf_clknet_core_north_0`` on Metal2 at ``spare_136_flop/CLK``, ratio 254.6
+electrical      fail: 12 pins over the slew limit (3.02 ns), 18 over 300 fF (474 fF on ``_7105_/Y``)
+slack           hold met in every mode and corner. Setup: -0.21 ns at slow on 8 endpoints, all from
+                ``s_axis_tuser`` to the enables of the input port's cloned clock gates, which moved to their
+                registers across the core
+drc             not run on r10 (r08: 0 markers)
+=============== =============================================================================================
+
+Diagnosis
+=========
+
+* The cloned gates of the input port take their enable from ``s_axis_tuser`` within the port budget. Moved to
+  their registers, they lie up to 1.3 mm from the pin. Their clones should stay near the port, or take a
+  registered enable.
+* The antenna net is a clock leaf on Metal2 that reaches a spare flop. The flow's three repair rounds left it.
+* The slew and capacitance misses fell from 33 and 25 (r08) to 12 and 18 with a 20% repair margin. The worst
+  driver, ``_7105_``, was not studied.

@@ -8,3 +8,4 @@ r06,42e07ea,global route (stopped),8.51,-0.086 (GRT),n/a,-0.147 (GRT repair),0,n
 r07,b17882a,global route (stopped),8.51,met at GRT before repair,0.00,-0.231 (GRT before repair),0,not run,not counted,not counted,scripted trunk and taps; tree stage 3.36 ns latest and 0.48 ns spread (estimate); A_ADDR hold 0.62 ns short at global route; stopped
 r08,7e8c11c,GDS and full sign-off,8.51,+0.102 (signoff),0.00,-0.062 (19 scan inputs fast),0,0 router markers; LVS clean; DRC wells and back end 0 markers,897014 (GRT),39818 (GRT),ICG clones and delay cells on macro inputs; own clock script 2.48 ns latest and 0.62 ns skew; netlist name clash stopped the logic checks; spares unpowered; 33 slew and 25 capacitance pins over
 r09,5eace3f,tree stage (stopped),8.51,+0.128 (tree stage),0.00,+0.144 (tree stage),n/a,not run,not counted,not counted,first tree balanced on Metal5 clock wires: 0.30 ns spread at the tree stage (estimate); stopped for the fixes found on r08
+r10,fca137c,GDS and sign-off without DRC,8.51,-0.21 (signoff; 8 cloned-gate enables),0.00 (hold),met (signoff),0,not run (r08: 0 markers); 1 antenna net,885088 (GRT),39172 (GRT),fixes after r08; own clock script 2.77 ns latest and 0.56 ns skew (pass); gatesim equiv rtl crossings grid parasitics power ir pass; 12 slew and 18 capacitance pins over

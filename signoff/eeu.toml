@@ -107,9 +107,3 @@ scheme = "other"
 from = ["rst_pix_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "test_mode takes the reset ports past their synchronisers; the tester holds them steady while it shifts and captures"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["capture"]
-reason = "scan_en is low in capture, so the scan inputs reach only scan data pins that no register selects; bounded by a maximum delay"

@@ -6,32 +6,36 @@ from its 5x5 window, thickens thin lines, trims solid interiors through programm
 against each other, and sends a pulse width and justification for every pixel. It is built in IHP SG13G2 for a
 117.5 MHz pixel clock, flat, as one level named `eeu`.
 
-![Routed layout of run r08](runs/images/r08_final.png)
+![Routed layout of run r10](runs/images/r10_final.png)
 
 ## Targets and results
 
-The design is not signed off. The layout figures come from run r08 (commit 7e8c11c), the first routed GDS with the
-scan chains, the spare cells and the scripted clock tree, on which `signoff run signoff/eeu.toml` was run in full.
-Its record in `runs/` says what failed and what was changed after it. The function figures come from the bench on
-the frozen RTL.
+The design is not signed off. The layout figures come from run r10 (commit fca137c), the routed GDS with the scan
+chains, the spare cells and the scripted clock tree, checked by `signoff run` with every check but DRC and the
+RTL-only ones. The full sign-off run, DRC included, was made on run r08 (commit 7e8c11c), whose misses r10 fixes.
+The records are in `runs/`. The function figures come from the bench on the frozen RTL.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | setup met in every mode and corner, +0.10 ns worst | r08, sign-off with the final constraints |
-| hold at slow and fast, every mode | 0 ns or more | -0.062 ns on 19 scan inputs at fast; macro inputs met | r08, sign-off |
-| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | sign-off bench, r08 |
-| latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, measured and asserted in every bench run | sign-off bench, r08 |
+| pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | -0.21 ns on 8 enables of cloned input-port clock gates; every other path met | r10, sign-off |
+| hold at slow and fast, every mode | 0 ns or more | met | r10, sign-off |
+| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | sign-off bench |
+| latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, measured and asserted in every bench run | sign-off bench |
 | mutants caught | 85%, 70% in control | 90% (27 of 30), 100% (20 of 20) | sign-off mutants, r08 |
 | coverage, lines and branches | 90% each | 100% and 100%, no exclusions | sign-off coverage, r08 |
-| utilization at placement start | 50% | 50.0% (623,682 um2 of cells) | RTL freeze, r02 and r07 |
+| utilization at placement start | 50% | 50.0% (623,682 um2 of cells) | RTL freeze |
 | die and outline | 5:3 (1.66 to 1.673) | 3202.56 x 1924.02 um, aspect 1.6645 | RTL freeze |
-| cells | about 31,000 (corrected to 26,000 at placement) | 25,633 at placement, 39,818 after global route | r08 |
-| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.48 ns / 0.62 ns (own script, flow SPEF) | r08 |
-| static IR drop | 3% per rail | 0.13% | r05 (errored on r08, see its record) |
-| DRC and LVS | clean | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | r08, sign-off |
-| spare cells | about 3.5% of cell area, 150 um | 2.95% of cell area after the tree and repair, 124 um | r08, own check |
-| TopMetal2 | nothing drawn | nothing drawn | r08, own check |
-| power on the workload | | 102.5 mW | r05 (errored on r08) |
+| cells | about 31,000 (corrected to 26,000 at placement) | 25,633 at placement, 39,172 after global route | r10 |
+| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.77 ns / 0.56 ns over 7,361 sinks (own script, flow SPEF) | r10 |
+| gate-level simulation, equivalence, RTL match | pass | pass (bench on the final netlist, scan_en held low) | r10, sign-off |
+| static IR drop | 3% per rail | 0.06% | r10, sign-off |
+| DRC and LVS | clean | DRC 0 markers (r08); LVS @LVS@ | r08 and r10, sign-off |
+| antennas | ratio 200 at most | 1 clock leaf net at 254.6 | r10, sign-off |
+| slew and capacitance | Liberty limits | 12 pins over the slew limit, 18 over 300 fF at slow | r10, sign-off |
+| spare cells | about 3.5% of cell area, 150 um | 2.99% of cell area after the tree and repair, 124 um | r10, own check |
+| scan | 8 chains, shift and capture | 925 or 926 cells a chain, shift and capture pass | r10, own check |
+| TopMetal2 | nothing drawn | nothing drawn | r10, own check |
+| power on the workload | | @POWER@ mW | r10, sign-off |
 
 ## Status
 
@@ -40,14 +44,12 @@ RTL freeze is declared at commit 1243cfc, with 623,682 um2 of cells as placement
 reason from a report, a review or a failing test.
 
 Closed: the specification, the reference model, the RTL and the testbench (12 runs, 100% line and branch coverage),
-constraints for the three modes, the floorplan, scan chains with lockup latch and spare clusters, the scripted
-clock trunk with its taps and balance, and a routed GDS with everything in it (r08), on which a full sign-off run was
-made.
+constraints for the three modes, the floorplan, scan chains with a lockup latch and spare clusters, and the scripted
+clock trunk with its taps and balance, which meets the insertion and skew limits on r10. A full sign-off run was
+made on r08, and r10 carries its fixes to a new GDS.
 
-Open: `signoff/pending` lists every miss of that run with its figure. Its netlist declared some names both as a net
-and as an instance, which stopped the logic, power and drop checks, and its spare cells had no supply. Both are
-fixed in the flow, as are the electrical and scan-constraint misses, and run r10 takes them to a new GDS. The
-B stepping is later work.
+Open: `signoff/pending` lists every miss of r10 with its figure: one antenna net, slew and capacitance on a few
+nets, and the enables of the input port's cloned clock gates. DRC was not run on r10. The B stepping is later work.
 
 ## Layout of the repository
 
