@@ -79,15 +79,22 @@ parasitics,
 clocks, sdc,
 constrained,
 exceptions
-power, ir       pass; @POWER@ mW on the workload, 0.06% static drop on each rail
-lvs             @LVS@
+power, ir       pass; 62.9 mW on the workload, 0.06% static drop on each rail
+lvs             pass (10 of 10 items; the SRAMs are the kit's black boxes)
 antenna         fail: ``clknet_4_11__leaf_clknet_core_north_0`` on Metal2 at ``spare_136_flop/CLK``, ratio 254.6
 electrical      fail: 12 pins over the slew limit (3.02 ns), 18 over 300 fF (474 fF on ``_7105_/Y``)
-slack           hold met in every mode and corner. Setup: -0.21 ns at slow on 8 endpoints, all from
+slack           hold met in every mode and corner (+0.065 ns worst). Setup: -0.21 ns at slow on 8 endpoints, all from
                 ``s_axis_tuser`` to the enables of the input port's cloned clock gates, which moved to their
                 registers across the core
 drc             not run on r10 (r08: 0 markers)
 =============== =============================================================================================
+
+The run's last lines::
+
+   figures: ... cell_area_um2=8.8522e+05 wire_length_um=2.8524e+06 power_mw=62.949 period_ns=8.51
+            setup_slack_ns=-0.21058 hold_slack_ns=0.065138 timed_endpoints=70563 exceptions=15 ...
+   SIGNOFF FAIL eeu (not signed off): 21 passed; failed: structure, crossings, antenna, slack; open: electrical;
+            not run: coverage, mutants, frozen, drc, rebuilt, levels, faults, record
 
 Diagnosis
 =========

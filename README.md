@@ -18,7 +18,7 @@ The records are in `runs/`. The function figures come from the bench on the froz
 | target | limit | measured | source |
 |---|---|---|---|
 | pixel clock at slow, 1.08 V, 125 C, with OCV | 8.51 ns | -0.21 ns on 8 enables of cloned input-port clock gates; every other path met | r10, sign-off |
-| hold at slow and fast, every mode | 0 ns or more | met | r10, sign-off |
+| hold at slow and fast, every mode | 0 ns or more | met, +0.065 ns worst | r10, sign-off |
 | throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | sign-off bench |
 | latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, measured and asserted in every bench run | sign-off bench |
 | mutants caught | 85%, 70% in control | 90% (27 of 30), 100% (20 of 20) | sign-off mutants, r08 |
@@ -29,13 +29,13 @@ The records are in `runs/`. The function figures come from the bench on the froz
 | clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.77 ns / 0.56 ns over 7,361 sinks (own script, flow SPEF) | r10 |
 | gate-level simulation, equivalence, RTL match | pass | pass (bench on the final netlist, scan_en held low) | r10, sign-off |
 | static IR drop | 3% per rail | 0.06% | r10, sign-off |
-| DRC and LVS | clean | DRC 0 markers (r08); LVS @LVS@ | r08 and r10, sign-off |
+| DRC and LVS | clean | DRC 0 markers (r08); LVS clean (SRAMs as the kit's black boxes, r10) | r08 and r10, sign-off |
 | antennas | ratio 200 at most | 1 clock leaf net at 254.6 | r10, sign-off |
 | slew and capacitance | Liberty limits | 12 pins over the slew limit, 18 over 300 fF at slow | r10, sign-off |
 | spare cells | about 3.5% of cell area, 150 um | 2.99% of cell area after the tree and repair, 124 um | r10, own check |
 | scan | 8 chains, shift and capture | 925 or 926 cells a chain, shift and capture pass | r10, own check |
 | TopMetal2 | nothing drawn | nothing drawn | r10, own check |
-| power on the workload | | @POWER@ mW | r10, sign-off |
+| power on the workload | | 62.9 mW | r10, sign-off |
 
 ## Status
 
