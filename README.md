@@ -12,7 +12,7 @@ against each other, and sends a pulse width and justification for every pixel. I
 
 The design is not signed off. The layout figures come from run r10 (commit fca137c), the routed GDS with the scan
 chains, the spare cells and the scripted clock tree, checked by `signoff run` with every check but DRC and the
-RTL-only ones. The full sign-off run, DRC included, was made on run r08 (commit 7e8c11c), whose misses r10 fixes.
+RTL-only ones. The full sign-off run, DRC included, was made on run r08 (commit 7e8c11c), and r10 was built to fix its misses.
 The records are in `runs/`. The function figures come from the bench on the frozen RTL.
 
 | target | limit | measured | source |
