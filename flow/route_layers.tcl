@@ -7,6 +7,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# WIRE CAPACITANCE
+# The platform gives Metal5 0.086 fF/um, half of what r10's extraction shows on its long nets
+# (0.15 to 0.165 fF/um). Repair here missed a 2 mm output net over the east macros that read
+# 474 fF at sign-off, so Metal5 takes the extracted figure.
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.6E-04
+
 # REPAIR MARGIN
 # Global-route parasitics come close to the extracted ones, so hold repair here keeps a smaller
 # margin than the tree stage, whose margin covers the error of the placement estimate.
@@ -19,4 +25,14 @@ set ::env(HOLD_SLACK_MARGIN) $::env(EEU_ROUTE_HOLD_MARGIN)
 rename repair_timing_helper repair_timing_helper_unbounded
 proc repair_timing_helper {args} {
   repair_timing_helper_unbounded -max_passes $::env(EEU_ROUTE_REPAIR_PASSES) {*}$args
+}
+
+# ANTENNA MARGIN
+# Detailed routing lengthens some Metal2 runs beyond their global route. On r10 a clock leaf to a
+# spare flop passed here and broke the ratio after detailed routing (254.6 against 200), where
+# three router rounds of diodes did not mend it. The stage's own repair mends every net within
+# 20% of the limit.
+rename repair_antennas repair_antennas_at_limit
+proc repair_antennas {args} {
+  repair_antennas_at_limit -ratio_margin 20 {*}$args
 }

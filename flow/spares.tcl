@@ -57,7 +57,7 @@ foreach channel $channels {
 # A cluster takes two adjacent rows, the flop with its reset tie in the lower one and the gates
 # with their ties in the upper one.
 set lower_masters {sg13g2_sdfrbpq_1 sg13g2_tiehi}
-set upper_masters {sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_tielo sg13g2_tielo}
+set upper_masters {sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_tielo sg13g2_tielo}
 proc row_width {masters} {
   set width 0
   foreach name $masters {
@@ -176,7 +176,7 @@ foreach site $sites {
   }
   set top [expr {$bottom + $::row_height}]
   set position $left
-  foreach master $upper_masters role {mux aoi nand nor inverter_0 inverter_1 tie_low_0 tie_low_1} {
+  foreach master $upper_masters role {mux aoi nand_0 nand_1 nor_0 nor_1 inverter_0 inverter_1 inverter_2 tie_low_0 tie_low_1} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$role]
     $inst setOrient [[row_at $position $position $top] getOrient]
     $inst setLocation $position $top
@@ -185,18 +185,21 @@ foreach site $sites {
     dict set cells $role $inst
   }
 
-  # Two low ties share the inputs, because the fanout limit is 8.
+  # The ties share the inputs, because the fanout limit is 8.
   set low_0 [odb::dbNet_create $block ${name}_low_0]
   set low_1 [odb::dbNet_create $block ${name}_low_1]
   set high [odb::dbNet_create $block ${name}_high]
   [[dict get $cells tie_low_0] findITerm L_LO] connect $low_0
   [[dict get $cells tie_low_1] findITerm L_LO] connect $low_1
   [[dict get $cells tie_high] findITerm L_HI] connect $high
-  foreach {role pin} {nand A nand B nor A nor B aoi A1 aoi A2 aoi B1} {
+  foreach {role pin} {nand_0 A nand_0 B nor_0 A nor_0 B aoi A1 aoi A2 aoi B1} {
     [[dict get $cells $role] findITerm $pin] connect $low_0
   }
-  foreach {role pin} {mux A0 mux A1 mux S inverter_0 A inverter_1 A flop D} {
+  foreach {role pin} {mux A0 mux A1 mux S inverter_0 A inverter_1 A flop D nand_1 A nand_1 B} {
     [[dict get $cells $role] findITerm $pin] connect $low_1
+  }
+  foreach {role pin} {nor_1 A nor_1 B inverter_2 A} {
+    [[dict get $cells $role] findITerm $pin] connect $high
   }
 
   set flop [dict get $cells flop]

@@ -11,11 +11,11 @@ if {![file readable $::env(ODB)]} {
   exit 1
 }
 
-# The grid gives about 3.5% of the cell area at placement, and less once the clock tree and
-# repair have added their cells.
+# The specification asks for about 3.5% of the cell area, held here to 3.3 to 3.8% of the final
+# layout's cells.
 set distance_limit 150.0
-set share_low 2.5
-set share_high 4.5
+set share_low 3.3
+set share_high 3.8
 set cluster_cells {sg13g2_a21oi sg13g2_inv sg13g2_inv sg13g2_mux2 sg13g2_nand2 sg13g2_nor2 sg13g2_sdfrbpq}
 
 read_db $::env(ODB)
