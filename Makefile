@@ -164,6 +164,17 @@ GDS ?= $(RESULTS)/6_final.gds
 check-topmetal2:
 	$${PYTHON_EXE:-python3} scripts/check_topmetal2.py $(GDS)
 
+# Cells and area by class at placement, after the tree and in the final layout.
+CLASS_STAGES ?= 3_place 4_cts 6_final
+
+.PHONY: cell-classes
+cell-classes:
+	@for stage in $(CLASS_STAGES); do \
+	  log=$(FLOW_DIR)/cell_classes_$$stage.log; \
+	  ODB=$(RESULTS)/$$stage.odb openroad -no_init -no_splash -exit -threads 1 scripts/cell_classes.tcl > $$log || { cat $$log; exit 1; }; \
+	  grep -E '^(database|[0-9]_[a-z_]+\.odb)' $$log; \
+	done | tee $(FLOW_DIR)/cell_classes.rpt
+
 check-clock-tree:
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl

@@ -80,6 +80,12 @@ export CTS_BUF_DISTANCE = 200
 # splits into the two macro columns and the north and south core halves. The tree builder works
 # below one tap per channel and per core region.
 export EEU_CLOCK_BUFFER = sg13g2_buf_16
+
+# Below the taps the tree builder chose buf_16 at every level when left to itself, three of them
+# under a trim-table gate of four flops, and the tree took 136,000 um2 on r11. Levels of buf_8
+# and leaves of buf_4, each driving at most eight sinks, halve that at the same insertion.
+export EEU_TREE_BUFFER = sg13g2_buf_8
+export EEU_LEAF_BUFFER = sg13g2_buf_4
 export EEU_TRUNK_REPEATER_DISTANCE = 500
 export EEU_CORE_TAP_COLUMNS = 4
 export EEU_CLOCK_PAD_STEP = 0.10
@@ -119,6 +125,7 @@ export EEU_ECO_ELECTRICAL_MARGIN = 20
 export EEU_ECO_SETUP_MARGIN = 0.05
 export EEU_ECO_HOLD_MARGIN = 0.05
 export EEU_ECO_REPAIR_PASSES = 5
+export EEU_ECO_SKEW_TARGET = 0.45
 
 # SCAN AND SPARES
 # Spare clusters and scan chains go in after global placement and ahead of the first repair,

@@ -13,9 +13,9 @@ set ::clock_tree_built 1
 read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
 report_stage 5_2_route_before_eco clk_pix
 
-# NETLIST BEFORE REPAIR
-# Each net's pins and each cell's master are kept, so that only nets whose pins change or move
-# lose their wires.
+# NETLIST BEFORE THE ECO
+# Each net's pins and each cell's master and place are kept, so that only nets whose pins change
+# or move lose their wires.
 set block [ord::get_db_block]
 set masters [dict create]
 set placed [dict create]
@@ -32,10 +32,80 @@ proc net_pins {net} {
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+
+global_route -start_incremental
+
+# CLOCK BALANCE ON THE EXTRACTED TREE
+# The tree stage balanced its taps on estimated clock wires. On r10's extraction the far north
+# channels arrived about 0.35 ns after the core taps, which set the skew. Each tap whose earliest
+# sink leads the latest sink by more than the skew target gets buffers ahead of it, as many as
+# fit without its own latest sink passing the overall latest one.
+proc tap_sinks {tap} {
+  set sinks {}
+  set pending [list [[$tap findITerm X] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|slgcp|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+set step $::env(EEU_CLOCK_PAD_STEP)
+set target $::env(EEU_ECO_SKEW_TARGET)
+set pad_master [[ord::get_db] findMaster $::env(EEU_CLOCK_BUFFER)]
+set spans [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(channel|core)_[a-z0-9_]+$} [$inst getName]] && ![regexp {repeater} [$inst getName]]} {
+    set times [lsort -real [lmap pin [tap_sinks $inst] {get_property $pin arrival_max_rise}]]
+    if {[llength $times]} {
+      dict set spans [$inst getName] [list $inst [lindex $times 0] [lindex $times end]]
+    }
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap {name span} $spans {lindex $span 2}]]
+set padded 0
+dict for {name span} $spans {
+  lassign $span tap earliest last
+  set needed [expr {int(ceil(($latest - $target - $earliest) / $step))}]
+  set room [expr {int(floor(($latest - $last) / $step))}]
+  set count [expr {max(0, min($needed, $room))}]
+  puts [format "tap %-28s earliest %6.3f latest %6.3f ns, %d pads" $name $earliest $last $count]
+  set input [$tap findITerm A]
+  lassign [$input getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set pad [odb::dbInst_create $block $pad_master clkbuf_eco_pad_$padded]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    $input disconnect
+    set output [odb::dbNet_create $block clknet_eco_pad_$padded]
+    $output setSigType CLOCK
+    [$pad findITerm X] connect $output
+    $input connect $output
+    incr padded
+  }
+}
+global_connect
+puts "eco: $padded clock pad buffers"
 
 # REPAIR ON EXTRACTED PARASITICS
 # Sign-off's own extraction read up to 12% more capacitance than this one on r10's long nets, so
@@ -43,7 +113,6 @@ foreach net [$block getNets] {
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-global_route -start_incremental
 repair_design -cap_margin $::env(EEU_ECO_ELECTRICAL_MARGIN) -slew_margin $::env(EEU_ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(EEU_ECO_SETUP_MARGIN) -max_passes $::env(EEU_ECO_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(EEU_ECO_HOLD_MARGIN) -max_passes $::env(EEU_ECO_REPAIR_PASSES)
@@ -68,7 +137,7 @@ check_placement
 # NETS TO ROUTE AGAIN
 set changed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
   set name [$net getName]
@@ -89,8 +158,38 @@ foreach net [$block getNets] {
     incr changed
   }
 }
+
+# On r10 the edits above left wires with a diagonal step beside moved pins, which the router
+# refuses (83 DRT-1010 errors). Every such net is routed again too.
+proc diagonal {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set previous ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$previous ne "" && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
+        return 1
+      }
+      set previous $point
+    }
+  }
+}
+set bent 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [diagonal [$net getWire]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr bent
+  }
+}
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-puts "eco: $added cells added, $changed nets to route again"
+puts "eco: $added cells added, $changed nets to route again, $bent more with a diagonal step"
 
 global_route -end_incremental
 detailed_route {*}$::all_args

@@ -332,5 +332,7 @@ foreach inst [$block getInsts] {
 lappend clock_nets [[[$block findBTerm clk_reg] getNet] getName]
 global_connect
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none \
+  -buf_list [list $::env(EEU_LEAF_BUFFER) $::env(EEU_TREE_BUFFER)] -tree_buf $::env(EEU_TREE_BUFFER) \
+  -sink_clustering_buffer $::env(EEU_LEAF_BUFFER)]
 puts "tree nets [llength $clock_nets]"

@@ -46,7 +46,7 @@ foreach class $classes {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {fill|decap|tap|endcap} [$master getName]]} {
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_ANTENNACELL} || [regexp {fill|decap|tap|endcap} [$master getName]]} {
     continue
   }
   set class [class_of $inst]
