@@ -183,8 +183,8 @@ check-clock-tree:
 # The flow is brought up to date first. The full signoff run and every own check then run whatever
 # the others give, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spares check-topmetal2 bench-figures
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spares check-topmetal2 bench-figures cell-classes
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 
 .PHONY: signoff signoff-run bench-figures bench-figures-cases
@@ -193,10 +193,12 @@ signoff: final
 	SCAN_ODB=$(RESULTS)/6_final.odb SPARES_ODB=$(RESULTS)/6_final.odb \
 	  bash scripts/signoff_checks.sh signoff-run $(SIGNOFF_CHECKS)
 
-# Every run empties its folder first, so the full run keeps its own. SIGNOFF_FLAGS=--record writes
-# its figures to runs/signoff.csv.
+# Every run empties its folder first, so the full run keeps its own, and its log lies beside it.
+# --record writes the run's figures to runs/signoff.csv. Only a SIGNOFF PASS verdict passes here.
 signoff-run:
-	signoff run signoff/eeu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/eeu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	@tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "verdict: $$(tail -n 1 $(SIGNOFF_OUT).log)"; exit 1; }
 
 bench-figures:
 	bash scripts/bench_figures.sh $(BENCH_LOGS)
