@@ -213,3 +213,6 @@ bench-figures-cases:
 	  grep -qF "$${case#*:}" <<< "$$output" || { echo "$$output"; echo "$$log failed without '$${case#*:}'"; exit 1; }; \
 	  echo "$$log fails as expected: $${case#*:}"; \
 	done
+
+# HAND-OFF
+include flow/handoff.mk

@@ -107,3 +107,53 @@ scheme = "other"
 from = ["rst_pix_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "test_mode takes the reset ports past their synchronisers; the tester holds them steady while it shifts and captures"
+
+# FAULTS
+# The run gives each fault one core, so every command runs its tools on one thread.
+[[fault]]
+name = "scan_lockup_removed"
+build = "ODB=build/flow/results/ihp-sg13g2/eeu/base/6_final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/scan_no_lockup.tcl"
+command = "make scan-shift SCAN_ODB=build/flow/results/ihp-sg13g2/eeu/base/6_final.odb NUM_CORES=1"
+says = "SCAN SHIFT FAIL 3 checks"
+needs = ["build/flow/results/ihp-sg13g2/eeu/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "fourstate_unknown_valid"
+patch = "tests/faults/fourstate_unknown_valid.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL at 85000 control outputs tready=0 valid=x ack=0"
+
+[[fault]]
+name = "clock_delay_cell_leaf"
+build = "ODB=build/flow/results/ihp-sg13g2/eeu/base/6_final.odb SPEF=build/flow/results/ihp-sg13g2/eeu/base/6_final.spef openroad -no_init -no_splash -exit -threads 1 tests/faults/clock_delay_leaf.tcl"
+command = "make check-clock-tree NUM_CORES=1"
+says = "CLOCK TREE FAIL skew"
+needs = ["build/flow/results/ihp-sg13g2/eeu/base/6_final.odb", "build/flow/results/ihp-sg13g2/eeu/base/6_final.spef"]
+
+[[fault]]
+name = "floorplan_short_die"
+build = "ODB=build/flow/results/ihp-sg13g2/eeu/base/3_3_place_gp.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/floorplan_short_die.tcl"
+command = "make check-floorplan NUM_CORES=1"
+says = "FAIL die aspect"
+needs = ["build/flow/results/ihp-sg13g2/eeu/base/3_3_place_gp.odb"]
+
+[[fault]]
+name = "spare_far_cell"
+build = "ODB=build/flow/results/ihp-sg13g2/eeu/base/6_final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/spare_far_cell.tcl"
+command = "make check-spares SPARES_ODB=build/flow/results/ihp-sg13g2/eeu/base/6_final.odb"
+says = "um from the nearest spare cluster, over 150 um"
+needs = ["build/flow/results/ihp-sg13g2/eeu/base/6_final.odb"]
+
+[[fault]]
+name = "topmetal2_shape"
+build = "${PYTHON_EXE:-python3} tests/faults/topmetal2_shape.py build/flow/results/ihp-sg13g2/eeu/base/6_final.gds"
+command = "make check-topmetal2"
+says = "TOPMETAL2 FAIL 134/0: 1 shapes"
+needs = ["build/flow/results/ihp-sg13g2/eeu/base/6_final.gds"]
+
+[[fault]]
+name = "bench_slow_workload"
+build = "cp tests/cases/bench_workload_slow.log tests/cases/bench_workload/run.workload.log"
+command = "make bench-figures BENCH_LOGS=tests/cases/bench_workload"
+says = "FAIL  tests/cases/bench_workload/run.workload.log: pixels_per_clock 1.5000, below 1.99"
