@@ -13,30 +13,13 @@ set ::clock_tree_built 1
 read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
 report_stage 5_2_route_before_eco clk_pix
 
-# NETLIST BEFORE THE ECO
-# Each net's pins and each cell's master and place are kept, so that only nets whose pins change
-# or move lose their wires.
+# CELLS BEFORE THE ECO
+# Each cell's master is kept, so that legalisation later moves only new and resized cells.
 set block [ord::get_db_block]
 set masters [dict create]
-set placed [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set placed [$inst getName] [$inst getLocation]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
 global_route -start_incremental
 
 # CLOCK BALANCE ON THE EXTRACTED TREE
@@ -134,64 +117,20 @@ foreach inst $locked {
 }
 check_placement
 
-# NETS TO ROUTE AGAIN
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $placed $inst_name] || [dict get $placed $inst_name] ne [$inst getLocation]
-          || [dict get $masters $inst_name] ne [[$inst getMaster] getName]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-
-# On r10 the edits above left wires with a diagonal step beside moved pins, which the router
-# refuses (83 DRT-1010 errors). Every such net is routed again too.
-proc diagonal {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous ""
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      return 0
-    }
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set previous ""
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [$decoder getPoint]
-      if {$previous ne "" && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
-        return 1
-      }
-      set previous $point
-    }
-  }
-}
-set bent 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [diagonal [$net getWire]]} {
-    odb::dbWire_destroy [$net getWire]
-    incr bent
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-puts "eco: $added cells added, $changed nets to route again, $bent more with a diagonal step"
-
+# ROUTING AGAIN
+# A detailed route that started from the existing wires stopped on steps that the router had
+# written itself at off-grid macro and port pins (DRT-1010, r10). The changed nets get new global
+# routes, and every net is then routed again from its global route.
 global_route -end_incremental
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: $added cells added, $cleared nets to route again"
 detailed_route {*}$::all_args
 
 # ANTENNAS ON THE NEW ROUTES
