@@ -74,14 +74,15 @@ Registers
 =========
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes, and are acknowledged like the others. Bits
-not listed read 0 and ignore writes. Every register is cleared to its reset value by ``rst_pix_n``.
+not listed read 0 and ignore writes. Every register is cleared to its reset value by ``rst_pix_n``, and none is
+touched by ``rst_reg_n``.
 
 ======= ============= ====== ======= =========================================================================
 address name          access reset   fields
 ======= ============= ====== ======= =========================================================================
 0x000   CONTROL       RW     0x0000  [0] ENABLE, [1] OVERLAP_LEFT, [2] OVERLAP_RIGHT
-0x001   STATUS        RW1C   0x0000  [0] LINE_OVERRUN (sticky), [1] reserved for the B stepping, reads 0
-0x002   REVISION      RO     0x0001  stepping code from tie cells: 0x0001 for A
+0x001   STATUS        RW1C   0x0000  [0] LINE_OVERRUN, [1] EARLY_START (revision B; reads 0 in revision A), both sticky
+0x002   REVISION      RO     tied    stepping code from tie cells: 0x0001 in revision A, 0x0002 in revision B
 0x003   LINE_LENGTH   RW     0x2000  [13:0] pixels per line, even, 48 to 8192
 0x004   THRESHOLD     RW     0x0000  [4p+3:4p] ink threshold of plane p
 0x005   THICKEN_1     RW     0x0000  [4p+3:4p] thickening step beside a one-pixel line, in sixteenths
@@ -101,8 +102,10 @@ Field rules
   stored. A new value takes effect at the next line start.
 * ``CONTROL.OVERLAP_LEFT`` and ``OVERLAP_RIGHT`` take effect at the next line start. ``ENABLE`` takes effect at once:
   clearing it completes the current line and stops, and setting it starts a new page at line 0.
-* ``STATUS.LINE_OVERRUN`` is set by a dropped beat between lines (see the plan). Writing 1 clears it. When a new
-  overrun and a clearing write fall in the same cycle, the bit stays set.
+* ``STATUS.LINE_OVERRUN`` is set by a dropped beat between lines, and ``STATUS.EARLY_START`` by a beat that starts a
+  line early (see the plan, Line framing). A bit is set on the ``clk_pix`` edge after the edge that accepted its beat.
+  Writing 1 to a bit clears it, and writing 0 leaves it. When a set and a clearing write of one bit fall in the same
+  cycle, the bit stays set.
 * ``THRESHOLD``, ``THICKEN_1``, ``THICKEN_2``, ``TRAP_ENABLE``, ``TRAP_LIMIT`` and the trim tables act on the next
   cycle. Pixels already in the pipeline may be computed with either the old or the new value, so software changes them
   while ``ENABLE`` is 0 or between pages. Reads are free at any time.
@@ -116,7 +119,7 @@ case                                              outcome
 register write and pixel traffic on one register  the write wins for the configuration; for STATUS a hardware set wins
                                                   over a clearing write in the same cycle
 write to LINE_LENGTH or OVERLAP during a line     the running line keeps the values sampled at its start
-read of STATUS while an overrun occurs            either the old or the new value; a set bit stays set until cleared
+read of STATUS while one of its bits is set       either the old or the new value; a set bit stays set until cleared
 request while ``rst_pix_n`` is asserted           waits; served after the pixel domain leaves reset
 ``rst_pix_n`` during a request not acknowledged   served after the pixel domain leaves reset, even if it was served
                                                   before the reset, and acknowledged once
@@ -125,3 +128,16 @@ request while ``rst_pix_n`` is asserted           waits; served after the pixel 
 ``rst_reg_n`` during a request                    port returns to idle; the pixel side completes the request if it had
                                                   already taken it, and otherwise never sees it
 ================================================= ======================================================================
+
+Revisions
+=========
+
+Two steppings ship. Revision B is a metal-only change of revision A, and at the ports and registers it differs in
+two points:
+
+* ``REVISION`` reads 0x0002.
+* ``STATUS.EARLY_START`` exists. In revision A, bit 1 of ``STATUS`` reads 0 and ignores writes, and an early line
+  start is not flagged.
+
+Revision B also traps nothing into a thin K-only line (see the plan, Trapping). Everything else, latency included, is
+the same in both, so software tells them apart by ``REVISION`` alone.

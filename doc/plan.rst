@@ -42,8 +42,9 @@ Line framing
 * A beat with ``s_axis_tuser`` that arrives before the current line has its beat count (an early line start) is
   accepted and held. The block completes the current line with white fill beats, inserts the two border beats, and then
   starts the next line with the held beat. ``s_axis_tready`` is low for ``F + 2`` cycles after the edge that accepted
-  the early beat, where ``F`` is the number of fill beats. Revision A does not flag an early line start; the B stepping
-  adds a status bit for it.
+  the early beat, where ``F`` is the number of fill beats. In revision B an early line start also sets the sticky
+  ``STATUS.EARLY_START`` bit, which revision A does not have. The first line start of a page, and one that follows a
+  line with its full beat count, never set it.
 * When software clears ``ENABLE`` in the middle of a line, that line is completed with white fill beats and the two
   border beats, and the block then stops. The next line after ``ENABLE`` is set again is line 0.
 
@@ -142,6 +143,8 @@ or Y), a darker plane ``q`` and a neighbour ``n`` among the 8 neighbours of the 
 * ``n`` is a source for ``p`` when ``p`` is ink at ``n`` and some darker ``q`` has an edge toward ``n``.
 * Plane ``p`` traps at the centre when ``TRAP_ENABLE[p]`` is set, ``p`` is not ink at the centre, and at least one
   neighbour is a source.
+* In revision B, no plane traps where the centre is a thin K-only pixel: K is ink there with the class LINE1 or LINE2,
+  and C, M and Y are not ink there.
 * The trap amount is the highest level of ``p`` among the sources, limited to ``TRAP_LIMIT[p]``. The limited amount
   is then halved (rounded down) when some darker plane that is ink at the centre has the class LINE1 or LINE2 there,
   whatever its ``crosses`` bit.
@@ -150,9 +153,10 @@ or Y), a darker plane ``q`` and a neighbour ``n`` among the 8 neighbours of the 
 
 K and every plane that does not trap keep the tone's width and justification.
 
-The B stepping suppresses trapping where the centre is a thin K-only line (K ink with class LINE1 or LINE2, C, M and
-Y not ink). Revision A therefore keeps, for every plane and lane, the centre's ink and thin-line bits and a separate
-registered trap enable in front of each lane's trap decision.
+The suppression keeps colour halos off small black text. A thin K line over the ink of another plane still traps,
+halved, and so does a K line three or more pixels wide. Revision A keeps, for every plane and lane, the centre's ink
+and thin-line bits and a separate registered trap enable in front of each lane's trap decision, so that revision B
+changes only the signal on that enable.
 
 Pipeline
 ========
@@ -349,11 +353,21 @@ registers spread over more than 200 um is cloned along them (the line buffers' w
 macro edge). The trunk and split nets carry a non-default rule of double width and spacing. Each channel or core region has up to
 three taps side by side: one for its flops, one for its clock gates and one for its macros. The gated branches then
 start early, and the macros get no separate tree of the tree builder's own. The tree builder works below the taps and
-behind every clock gate. The gated branches still arrive later than the plain ones, so once the trees are built every
+behind every clock gate, with ``sg13g2_buf_8`` for its levels and ``sg13g2_buf_4`` for its leaves, each driving at
+most eight sinks. Left to itself it chose ``sg13g2_buf_16`` everywhere, three of them under a trim-table gate of four
+flops, and the tree then took 15% of the cell area. The gated branches still arrive later than the plain ones, so once the trees are built every
 tap whose sinks arrive earlier on average than the latest tap's gets a buffer ahead of it for each 0.1 ns of the gap,
 in three rounds. The arrivals for this balance are estimated with Metal5's resistance and capacitance on the clock
 wires, because the default estimate made the long trunk and branch nets twice as slow as extracted (run r08). Where the tree builder leaves more than eight loads on one buffer (it did so on the compact window
 clocks), the loads are split among new buffers before the balance.
+
+The estimate still leaves the far north channels about 0.35 ns later than the core taps once the layout is extracted
+(run r10), so the balance is finished on the routed layout. The ECO stage after detailed routing extracts the
+layout, and every tap whose earliest sink leads the latest sink of the block by more than 0.45 ns gets further
+buffers ahead of it, as many as fit without its own latest sink passing the block's latest. This leaves 0.15 ns of
+the skew limit for the difference between the flow's extraction and sign-off's and for the 0.1 ns step of a buffer.
+Insertion is not raised by it. The B stepping changes no clock net, so the balance that revision A signs off with
+also holds for revision B.
 
 ``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
 the slow corner, counted over every ``clk_pix`` sink, macro clock pins included.
@@ -364,6 +378,12 @@ The macros need their inputs held well past the clock at the slow corner (``A_DI
 repair at the slow and fast corners does the rest, with a margin of 0.15 ns at the tree stage, where the placement
 estimate is still coarse, and 0.05 ns at global route.
 
+Timing is closed on the routed layout by an ECO stage in the flow. It extracts the detailed routes, finishes the clock
+balance, repairs slew, capacitance and fanout with a 20% margin, then setup and hold at both corners with a margin of
+0.05 ns each, legalises only the new and resized cells, and routes the block again from its global routes. The
+margins cover the difference between the flow's extraction and sign-off's, which read up to 12% more capacitance on
+long nets (run r10), so that sign-off finds at least 20 ps of setup and hold slack in every mode and corner.
+
 Size
 ====
 
@@ -372,3 +392,25 @@ moves it most. The first synthesis (run r01) counted 22,207 cells as placement s
 then set to 64, the largest accepted, which gave 25,633 cells (run r02). The planned size of the block is therefore
 corrected to 26,000 cells as placement starts. Spares, the clock tree and repair will add to it; we estimate 29,000
 in the finished layout. Scan flops take 73% of the cell area at placement (457,800 of 623,700 um2).
+
+B stepping
+==========
+
+Revision B is made from revision A's routed database by metal-only changes on the spare cells, in two steps: step 1
+adds the trap suppression, and step 2 adds ``STATUS.EARLY_START`` and the new ``REVISION`` code. Each step is proved
+equivalent to its own RTL. Revision A's RTL, model and testbench stay as they are. Revision B's are made from a copy
+of them by the patches in ``eco/`` (``b1_trap_suppress.patch`` for step 1, then ``b2_early_start.patch``), and its
+bench runs every test of revision A and ``+test=revision_b``.
+
+In terms of revision A's registers, for lane ``l`` and receiving plane ``p``, the changes are::
+
+   suppress[l]      = centre_ink[K][l] & centre_thin[K][l] & ~centre_ink[C][l] & ~centre_ink[M][l] & ~centre_ink[Y][l]
+   enable[l][p]     = trap_enable[l][p] & ~suppress[l]          (decision gate of lane l, plane p)
+   early_start next = line_start_flag & ~line_full_flag
+                      | early_start & ~(write_strobe & address == STATUS & wdata[1])
+   STATUS bit 1     = early_start
+
+``line_start_flag`` is the registered handshake of a beat with ``s_axis_tuser``, and ``line_full_flag`` is low for a
+beat that arrived while a line was open, so the two together mark an early line start one edge after the beat.
+``early_start`` is a ``clk_pix`` register cleared by ``rst_pix_n``. The ``REVISION`` code changes only which tie
+cell drives each bit.
