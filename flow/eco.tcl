@@ -4,10 +4,14 @@ source $::env(DESIGN_DIR)/stage_report.tcl
 # The rules file has one process corner, so both timing corners read the same extraction. The
 # port delays refer to the mean clock arrival, so the constraints are read again once the
 # extracted clock wires are in.
+# Nets that repair creates have no extraction. Their parasitics come from the placement estimate
+# set up first, because without it repair took them from wire load models and put buf_1 fanout
+# buffers on long scan-enable nets (r11).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 write_spef $spef
+estimate_parasitics -placement
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
