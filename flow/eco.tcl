@@ -1,36 +1,26 @@
 source $::env(DESIGN_DIR)/stage_report.tcl
 
 # ROUTED PARASITICS
-# The rules file has one process corner, so both timing corners read the same extraction. The
-# port delays refer to the mean clock arrival, so the constraints are read again once the
-# extracted clock wires are in.
-# Nets that repair creates have no extraction. Their parasitics come from the placement estimate
-# set up first, because without it repair took them from wire load models and put buf_1 fanout
-# buffers on long scan-enable nets (r11).
+# The kit's rules are nominal only. Sign-off scales every capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one, so each corner here reads the same scaled extraction. Nets that
+# repair creates have none, and take the placement estimate set up first: without it repair took
+# them from wire load models and put buf_1 fanout buffers on long scan-enable nets (r11). The
+# port delays refer to the mean clock arrival, so the constraints are read again each time.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $spef
-estimate_parasitics -placement
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
-report_stage 5_2_route_before_eco clk_pix
-
-# CELLS BEFORE THE ECO
-# Each cell's master is kept, so that legalisation later moves only new and resized cells.
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc read_routed_parasitics {round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(RESULTS_DIR)/5_2_route_eco_${round}_$corner.spef
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_${round}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
 }
-global_route -start_incremental
 
-# CLOCK BALANCE ON THE EXTRACTED TREE
-# The tree stage balanced its taps on estimated clock wires. On r10's extraction the far north
-# channels arrived about 0.35 ns after the core taps, which set the skew. Each tap whose earliest
-# sink leads the latest sink by more than the skew target gets buffers ahead of it, as many as
-# fit without its own latest sink passing the overall latest one.
 proc tap_sinks {tap} {
   set sinks {}
   set pending [list [[$tap findITerm X] getNet]]
@@ -55,100 +45,134 @@ proc tap_sinks {tap} {
   return $sinks
 }
 
-set step $::env(EEU_CLOCK_PAD_STEP)
-set target $::env(EEU_ECO_SKEW_TARGET)
-set pad_master [[ord::get_db] findMaster $::env(EEU_CLOCK_BUFFER)]
-set spans [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(channel|core)_[a-z0-9_]+$} [$inst getName]] && ![regexp {repeater} [$inst getName]]} {
-    set times [lsort -real [lmap pin [tap_sinks $inst] {get_property $pin arrival_max_rise}]]
-    if {[llength $times]} {
-      dict set spans [$inst getName] [list $inst [lindex $times 0] [lindex $times end]]
+# CLOCK BALANCE ON THE EXTRACTED TREE
+# The tree stage balanced its taps on estimated clock wires. On r10's extraction the far north
+# channels arrived about 0.35 ns after the core taps, which set the skew. Each tap whose earliest
+# sink leads the latest sink by more than the skew target gets buffers ahead of it, as many as
+# fit without its own latest sink passing the overall latest one.
+proc balance_taps {} {
+  set block [ord::get_db_block]
+  set step $::env(EEU_CLOCK_PAD_STEP)
+  set target $::env(EEU_ECO_SKEW_TARGET)
+  set pad_master [[ord::get_db] findMaster $::env(EEU_CLOCK_BUFFER)]
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(channel|core)_[a-z0-9_]+$} [$inst getName]] && ![regexp {repeater} [$inst getName]]} {
+      set times [lsort -real [lmap pin [tap_sinks $inst] {get_property $pin arrival_max_rise}]]
+      if {[llength $times]} {
+        dict set spans [$inst getName] [list $inst [lindex $times 0] [lindex $times end]]
+      }
     }
   }
-}
-set latest [tcl::mathfunc::max {*}[lmap {name span} $spans {lindex $span 2}]]
-set padded 0
-dict for {name span} $spans {
-  lassign $span tap earliest last
-  set needed [expr {int(ceil(($latest - $target - $earliest) / $step))}]
-  set room [expr {int(floor(($latest - $last) / $step))}]
-  set count [expr {max(0, min($needed, $room))}]
-  puts [format "tap %-28s earliest %6.3f latest %6.3f ns, %d pads" $name $earliest $last $count]
-  set input [$tap findITerm A]
-  lassign [$input getAvgXY] found x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$input getNet]
-    set pad [odb::dbInst_create $block $pad_master clkbuf_eco_pad_$padded]
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    [$pad findITerm A] connect $net
-    $input disconnect
-    set output [odb::dbNet_create $block clknet_eco_pad_$padded]
-    $output setSigType CLOCK
-    [$pad findITerm X] connect $output
-    $input connect $output
-    incr padded
+  set latest [tcl::mathfunc::max {*}[lmap {name span} $spans {lindex $span 2}]]
+  set padded 0
+  dict for {name span} $spans {
+    lassign $span tap earliest last
+    set needed [expr {int(ceil(($latest - $target - $earliest) / $step))}]
+    set room [expr {int(floor(($latest - $last) / $step))}]
+    set count [expr {max(0, min($needed, $room))}]
+    puts [format "tap %-28s earliest %6.3f latest %6.3f ns, %d pads" $name $earliest $last $count]
+    set input [$tap findITerm A]
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$input getNet]
+      set pad [odb::dbInst_create $block $pad_master clkbuf_eco_pad_$padded]
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      [$pad findITerm A] connect $net
+      $input disconnect
+      set output [odb::dbNet_create $block clknet_eco_pad_$padded]
+      $output setSigType CLOCK
+      [$pad findITerm X] connect $output
+      $input connect $output
+      incr padded
+    }
   }
+  global_connect
+  puts "eco: $padded clock pad buffers"
 }
-global_connect
-puts "eco: $padded clock pad buffers"
 
-# REPAIR ON EXTRACTED PARASITICS
-# Sign-off's own extraction read up to 12% more capacitance than this one on r10's long nets, so
-# the electrical repair keeps a margin. The timing margins leave room for the same difference.
-if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-repair_design -cap_margin $::env(EEU_ECO_ELECTRICAL_MARGIN) -slew_margin $::env(EEU_ECO_ELECTRICAL_MARGIN)
-repair_timing -setup -setup_margin $::env(EEU_ECO_SETUP_MARGIN) -max_passes $::env(EEU_ECO_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(EEU_ECO_HOLD_MARGIN) -max_passes $::env(EEU_ECO_REPAIR_PASSES)
-
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Cells that repair did not touch are locked, so that legalisation moves only the others.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# REPAIR AND ROUTING
+# Repair keeps margins on top of the scaled extraction. Setup repair removes no buffer, because it
+# took the port buffers off five scan inputs on r11. Cells that repair did not touch are locked,
+# so that legalisation moves only the others. A detailed route that started from the existing
+# wires stopped on steps that the router had written itself at off-grid macro and port pins
+# (DRT-1010, r10), so every net is routed again from its global route.
+proc repair_and_route {balance} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# ROUTING AGAIN
-# A detailed route that started from the existing wires stopped on steps that the router had
-# written itself at off-grid macro and port pins (DRT-1010, r10). The changed nets get new global
-# routes, and every net is then routed again from its global route.
-global_route -end_incremental
-set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  global_route -start_incremental
+  if {$balance} {
+    balance_taps
   }
-}
-puts "eco: $added cells added, $cleared nets to route again"
-detailed_route {*}$::all_args
+  repair_design -cap_margin $::env(EEU_ECO_ELECTRICAL_MARGIN) -slew_margin $::env(EEU_ECO_ELECTRICAL_MARGIN)
+  repair_timing -setup -setup_margin $::env(EEU_ECO_SETUP_MARGIN) -max_passes $::env(EEU_ECO_REPAIR_PASSES) \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(EEU_ECO_HOLD_MARGIN) -max_passes $::env(EEU_ECO_REPAIR_PASSES)
 
-# ANTENNAS ON THE NEW ROUTES
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  global_route -end_incremental
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $cleared nets to route again"
   detailed_route {*}$::all_args
-  incr rounds
+
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+  }
 }
 
-# SLACK AFTER THE ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-read_sdc $::env(EEU_SDC_DIR)/eeu_flow.sdc
-report_stage 5_2_route_after_eco clk_pix
+# Slew and capacitance misses and negative slack on the new routes, which a second round mends
+proc misses {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach scene [get_scenes] {
+    set corner [sta::find_scene $scene]
+    foreach side {max min} {
+      if {[sta::time_sta_ui [sta::worst_slack_scene $corner $side]] < 0} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# ROUNDS
+read_routed_parasitics 1
+report_stage 5_2_route_before_eco clk_pix
+repair_and_route 1
+read_routed_parasitics 2
+report_stage 5_2_route_after_eco_1 clk_pix
+set left [misses]
+puts "eco: $left slew, capacitance or slack misses after the first round"
+if {$left > 0} {
+  repair_and_route 0
+  read_routed_parasitics 3
+  report_stage 5_2_route_after_eco_2 clk_pix
+  puts "eco: [misses] slew, capacitance or slack misses after the second round"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
