@@ -28,7 +28,7 @@ PLACE_INPUTS = PLACEMENT flow/placed.tcl
 DETAIL_PLACE_INPUTS = DETAILED_PLACEMENT flow/legalized.tcl flow/stage_report.tcl
 CTS_INPUTS = CLOCK_TREE flow/trunk.tcl flow/clocked.tcl flow/stage_report.tcl
 GRT_INPUTS = GLOBAL_ROUTE flow/route_layers.tcl flow/routed.tcl flow/stage_report.tcl flow/lbuf.tcl
-ROUTE_INPUTS = DETAILED_ROUTE flow/eco.tcl flow/stage_report.tcl
+ROUTE_INPUTS = DETAILED_ROUTE
 
 .PHONY: synth floorplan place detail-place cts grt route final check-floorplan images final-image clean sources
 

@@ -12,7 +12,11 @@ report_stage 4_1_cts_tree clk_pix
 # The estimate's clock wire (2.5 ohm/um) made the long trunk and branch nets twice as slow as the
 # extracted layout of r08, where they run on Metal4 and Metal5. Taps balanced on it arrived 0.58 ns
 # apart once extracted. With Metal5's resistance and capacitance the taps' mean arrivals follow
-# the extracted ones (correlation 0.98), so the balance and the repair below use them.
+# the extracted ones (correlation 0.98), so the balance and the repair below use them. Metal5
+# takes the capacitance of r10's extraction (0.16 fF/um, the platform gives 0.086), because on
+# r11 the taps of the far north channels, which have the longest branches, still arrived about
+# 0.3 ns after the core taps once extracted.
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.6E-04
 set_wire_rc -clock -layer $::env(EEU_CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 

@@ -107,6 +107,8 @@ export SKIP_REPORT_METRICS = 1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
 export EEU_ROUTE_HOLD_MARGIN = 0.05
+export EEU_ROUTE_SETUP_MARGIN = 0.05
+export EEU_ROUTE_ELECTRICAL_MARGIN = 30
 export EEU_ROUTE_REPAIR_PASSES = 2
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/routed.tcl
 
@@ -118,14 +120,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Fill without decap cells, whose Metal1 breaks the kit's M1.b rule.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Repair on the routed layout's own extraction, with margins that cover sign-off's extraction,
-# which read up to 12% more capacitance on r10's long nets.
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
-export EEU_ECO_ELECTRICAL_MARGIN = 20
-export EEU_ECO_SETUP_MARGIN = 0.05
-export EEU_ECO_HOLD_MARGIN = 0.05
-export EEU_ECO_REPAIR_PASSES = 5
-export EEU_ECO_SKEW_TARGET = 0.45
 
 # SCAN AND SPARES
 # Spare clusters and scan chains go in after global placement and ahead of the first repair,
