@@ -9,3 +9,5 @@ r07,b17882a,global route (stopped),8.51,met at GRT before repair,0.00,-0.231 (GR
 r08,7e8c11c,GDS and full sign-off,8.51,+0.102 (signoff),0.00,-0.062 (19 scan inputs fast),0,0 router markers; LVS clean; DRC wells and back end 0 markers,897014 (GRT),39818 (GRT),ICG clones and delay cells on macro inputs; own clock script 2.48 ns latest and 0.62 ns skew; netlist name clash stopped the logic checks; spares unpowered; 33 slew and 25 capacitance pins over
 r09,5eace3f,tree stage (stopped),8.51,+0.128 (tree stage),0.00,+0.144 (tree stage),n/a,not run,not counted,not counted,first tree balanced on Metal5 clock wires: 0.30 ns spread at the tree stage (estimate); stopped for the fixes found on r08
 r10,fca137c,GDS and sign-off without DRC,8.51,-0.21 (signoff; 8 cloned-gate enables),0.00 (hold),met (signoff),0,not run (r08: 0 markers); 1 antenna net,885088 (GRT),39172 (GRT),fixes after r08; own clock script 2.77 ns latest and 0.56 ns skew (pass); gatesim equiv rtl crossings grid parasitics power ir pass; 12 slew and 18 capacitance pins over
+r11,623d43d,GDS and sign-off without DRC (stopped),8.51,met (signoff; 57 of 57 slack items),0.00,met (signoff),0,not finished; router checker 7999 min-area Metal2 and 2 spacing faults,823224 (final),39605 (final),routed-layout ECO stage with a full reroute; tree of buf_8 and buf_4; three more spare gates; flow clock 2.756 ns latest and 0.439 ns spread after the ECO; 9 slew pins and 1 capacitance pin over; 5 scan inputs lost their port buffers
+r12,a3576c5,detailed route (stopped),8.51,n/a,n/a,n/a,0,not run,not counted,not counted,ECO with scaled extraction and placement estimate; its trial on r10 stopped with EST-0104; the ECO stage was taken out
