@@ -219,6 +219,12 @@ foreach chain $chains group $groups {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+  # A buffer beside the pin takes the port, so that no scan input drives a flop straight from the
+  # chip's wire (r10 and r13 failed sign-off's port buffer check on the scan inputs).
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_in_${chain}_buffer]
+  place_near $buffer [$pin xMin] [[$block getCoreArea] yMin]
+  attach $buffer A $net
+  set net [output_net $buffer X scan_in_${chain}_buffered]
   set wire 0
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]

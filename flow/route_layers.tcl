@@ -17,11 +17,14 @@ set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.6E-04
 # Global-route parasitics come close to the extracted ones, so hold repair here keeps a smaller
 # margin than the tree stage, whose margin covers the error of the placement estimate. Sign-off
 # scales the nominal extraction's capacitance by 1.12 at the slow corner, and r11 still had nine
-# pins 3% over the slew limit after a 20% margin, so slew and capacitance keep 30% here.
+# pins 3% over the slew limit after a 20% margin, and r13 nine pins 1.2% over after 30%, all on
+# nets from one channel of a macro column to another, so slew and capacitance keep 40% here.
+# Setup repair here removes no buffer.
 set ::env(HOLD_SLACK_MARGIN) $::env(EEU_ROUTE_HOLD_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(EEU_ROUTE_SETUP_MARGIN)
 set ::env(CAP_MARGIN) $::env(EEU_ROUTE_ELECTRICAL_MARGIN)
 set ::env(SLEW_MARGIN) $::env(EEU_ROUTE_ELECTRICAL_MARGIN)
+set ::env(SKIP_BUFFER_REMOVAL) 1
 
 # REPAIR PASSES
 # Hold repair here follows every buffer with a detailed placement and an incremental route, and
