@@ -216,3 +216,7 @@ bench-figures-cases:
 
 # HAND-OFF
 include flow/handoff.mk
+
+# REVISION B
+include eco/revision_b.mk
+include eco/metal.mk

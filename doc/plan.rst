@@ -361,13 +361,11 @@ in three rounds. The arrivals for this balance are estimated with Metal5's resis
 wires, because the default estimate made the long trunk and branch nets twice as slow as extracted (run r08). Where the tree builder leaves more than eight loads on one buffer (it did so on the compact window
 clocks), the loads are split among new buffers before the balance.
 
-The estimate still leaves the far north channels about 0.35 ns later than the core taps once the layout is extracted
-(run r10), so the balance is finished on the routed layout. The ECO stage after detailed routing extracts the
-layout, and every tap whose earliest sink leads the latest sink of the block by more than 0.45 ns gets further
-buffers ahead of it, as many as fit without its own latest sink passing the block's latest. This leaves 0.15 ns of
-the skew limit for the difference between the flow's extraction and sign-off's and for the 0.1 ns step of a buffer.
-Insertion is not raised by it. The B stepping changes no clock net, so the balance that revision A signs off with
-also holds for revision B.
+The balance estimates the clock wires with Metal5's resistance and the capacitance that the extraction of run r10
+gives for long Metal5 nets (0.16 fF/um, about twice the platform's figure), because with the platform's figure the
+far north channels, which have the longest branches, arrived about 0.3 ns after the core taps once extracted
+(run r11). The B stepping changes no clock net, so the balance that revision A signs off with also holds for
+revision B.
 
 ``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
 the slow corner, counted over every ``clk_pix`` sink, macro clock pins included.
@@ -378,11 +376,9 @@ The macros need their inputs held well past the clock at the slow corner (``A_DI
 repair at the slow and fast corners does the rest, with a margin of 0.15 ns at the tree stage, where the placement
 estimate is still coarse, and 0.05 ns at global route.
 
-Timing is closed on the routed layout by an ECO stage in the flow. It extracts the detailed routes, finishes the clock
-balance, repairs slew, capacitance and fanout with a 20% margin, then setup and hold at both corners with a margin of
-0.05 ns each, legalises only the new and resized cells, and routes the block again from its global routes. The
-margins cover the difference between the flow's extraction and sign-off's, which read up to 12% more capacitance on
-long nets (run r10), so that sign-off finds at least 20 ps of setup and hold slack in every mode and corner.
+Global route repairs slew and capacitance with a 40% margin and setup with 0.05 ns. The margin covers the slow
+corner's capacitance, which sign-off scales by 1.12 over the nominal extraction, and the nets that run from one
+channel of a macro column to another over the macros, which global route estimates below their extracted length.
 
 Size
 ====
@@ -390,8 +386,9 @@ Size
 The requirements estimate 31,000 cells, with the trim-table depth (16 to 64 entries a plane) as the parameter that
 moves it most. The first synthesis (run r01) counted 22,207 cells as placement starts with 32 entries. The depth was
 then set to 64, the largest accepted, which gave 25,633 cells (run r02). The planned size of the block is therefore
-corrected to 26,000 cells as placement starts. Spares, the clock tree and repair will add to it; we estimate 29,000
-in the finished layout. Scan flops take 73% of the cell area at placement (457,800 of 623,700 um2).
+corrected to 26,000 cells as placement starts. With the 192 spare clusters and the placement repair the block
+has 32,793 cells as placement ends, and the finished layout 40,130 (run r13), of which the clock tree, hold and
+delay cells and repair buffers are 10,648. Scan flops take 73% of the cell area at placement (457,800 of 623,700 um2).
 
 B stepping
 ==========
