@@ -184,7 +184,8 @@ check-clock-tree:
 # the others give, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spares check-topmetal2 bench-figures cell-classes
+SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spares check-topmetal2 bench-figures cell-classes \
+	revision-b-bench revision-b check-eco-cells-case check-base-layers-case signoff-b
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 
 .PHONY: signoff signoff-run bench-figures bench-figures-cases

@@ -89,11 +89,17 @@ check-base-layers-case:
 	@echo "a moved cell fails as expected"
 
 # SIGN-OFF
-# One run per step, each in its own folder.
+# One run per step, each in its own folder. The runs record nothing, since runs/signoff.csv holds
+# revision A's figures.
+B_SIGNOFF_FLAGS ?=
+
 signoff-b: $(B_RESULTS)/step1/6_final.gds $(B_RESULTS)/step2/6_final.gds \
 	$(B_RESULTS)/step1/1_2_yosys.v $(B_RESULTS)/step2/1_2_yosys.v
+	@mkdir -p build/signoff
 	for step in 1 2; do \
 	  signoff run signoff/eeu_b.toml -D step=$$step -D designs=$(REVISION_B_DIR) -D revision_a=$(A_RESULTS) \
-	    -D revision_b=$(B_RESULTS) -j $(NUM_CORES) --out build/signoff/b_step$$step $(SIGNOFF_FLAGS) || failed=1; \
+	    -D revision_b=$(B_RESULTS) -j $(NUM_CORES) --out build/signoff/b_step$$step $(B_SIGNOFF_FLAGS) \
+	    2>&1 | tee build/signoff/b_step$$step.log; \
+	  tail -n 1 build/signoff/b_step$$step.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
 	exit $${failed:-0}
