@@ -16,7 +16,7 @@ if {![file readable $::env(ODB)]} {
 set distance_limit 150.0
 set share_low 3.3
 set share_high 3.8
-set cluster_cells {sg13g2_a21oi sg13g2_inv sg13g2_inv sg13g2_mux2 sg13g2_nand2 sg13g2_nor2 sg13g2_sdfrbpq}
+set cluster_cells {sg13g2_a21oi sg13g2_inv sg13g2_inv sg13g2_inv sg13g2_mux2 sg13g2_nand2 sg13g2_nand2 sg13g2_nor2 sg13g2_nor2 sg13g2_sdfrbpq}
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -69,6 +69,11 @@ dict for {cluster cells} $clusters {
   set ux [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 3}]]
   set uy [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 4}]]
   lappend centres [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+}
+
+if {![llength $centres]} {
+  puts "CHECK SPARES FAIL no complete spare cluster in $::env(ODB)"
+  exit 1
 }
 
 # DISTANCE
