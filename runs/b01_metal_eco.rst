@@ -61,3 +61,31 @@ step stopped again after 280 s. The next attempt, not tried, is to draw each lan
 cluster (its multiplexer, two NOR2 and three inverters, with the select inverted once), so that no new net leaves
 a cluster except toward the decision gates. Revision B's sign-off (``make signoff-b``) did not run on any
 revision A of this session.
+
+On r14
+======
+
+With the scripts as committed, ``make revision-b`` ran to the end on r14's final database in 18.5 minutes on
+4 threads:
+
+============================= =================================== ===================================
+                              step 1                              step 2
+============================= =================================== ===================================
+spare cells used              14                                  25
+nets changed / other moved    40 / 3                              68 / 8
+router violations, antennas   0, 0                                0, 0
+spare count (own)             pass                                pass
+base layers against A (own)   no difference on 10 layers          no difference on 10 layers
+============================= =================================== ===================================
+
+Step 2 was then checked with ``signoff run signoff/eeu_b.toml -D step=2 --only`` every check but DRC, mutants,
+coverage and record. Everything passed but routing: equiv, rtl and frozen (no cell added, removed, resized or
+moved, no clock net changed), the bench and gate-level bench of revision B, crossings, structure, LVS, power, IR,
+electrical and slack. Setup is +0.075 ns at slow in ``func`` (r14 has +0.202 ns; the new paths are the ECO's) and
+hold +0.062 ns at fast. The routing check found 6 spacing faults on Metal2, each between a new ECO net and a
+neighbour (``b1_lane1_enable_1`` and ``u_plane_c/_0034_`` at 1435.68, 840.61 um, among them). The held route keeps
+every other net as special wiring, and the router does not space against those shapes as it does against
+ordinary wires. Own checks on step 2: clock insertion 2.717 ns and skew 0.582 ns (pass), spares pass (124.7 um),
+TopMetal2 pass, scan shift through all 8 chains and capture with each clock alone (pass).
+
+Not run on r14: step 1's sign-off, DRC of either step, and the handoff views of revision B.
