@@ -106,18 +106,18 @@ constrained,
 exceptions
 electrical      fail: 9 slew pins 1.2% over, 8 unbuffered           pass, 28 of 28
                 ``scan_in`` ports
-power, ir       pass: 49.3 mW on the workload, 0.067% drop         R14_POWER
+power, ir       pass: 49.3 mW on the workload, 0.067% drop         pass
 lvs             pass                                               pass
-drc             pass, 0 markers                                    R14_DRC
-goals           pass                                               R14_GOALS
-faults          error: ``spare_far_cell`` failed on the clean copy  R14_FAULTS
-verdict         SIGNOFF FAIL                                       R14_VERDICT
+drc             pass, 0 markers                                    still running when recorded
+goals           pass                                               not yet run
+faults          error: ``spare_far_cell`` failed on the clean copy  not yet run
+verdict         SIGNOFF FAIL                                       not yet given
 =============== ================================================== ==================================================
 
 Own checks on r14, run by hand from the same checkout while the sign-off run was in its DRC: scan shift through
 every chain and capture with each clock alone (pass), four-state (pass, 72 output beats), clock tree (pass, above),
 floorplan and outline (pass), spares (pass, 192 clusters, 3.64%, 124.7 um worst), TopMetal2 (pass), bench figures
-(pass in the landing checks). R14_OWN
+(pass in the landing checks).
 
 Cells and area
 ==============
