@@ -106,12 +106,12 @@ constrained,
 exceptions
 electrical      fail: 9 slew pins 1.2% over, 8 unbuffered           pass, 28 of 28
                 ``scan_in`` ports
-power, ir       pass: 49.3 mW on the workload, 0.067% drop         pass
+power, ir       pass: 49.3 mW on the workload, 0.067% drop         pass: 49.2 mW, 0.066% drop
 lvs             pass                                               pass
-drc             pass, 0 markers                                    still running when recorded
-goals           pass                                               not yet run
-faults          error: ``spare_far_cell`` failed on the clean copy  not yet run
-verdict         SIGNOFF FAIL                                       not yet given
+drc             pass, 0 markers                                    pass, 0 markers
+goals           pass                                               pass
+faults          error: ``spare_far_cell`` failed on the clean copy  pass, 6 of 6
+verdict         SIGNOFF FAIL                                       SIGNOFF PASS (30 passed)
 =============== ================================================== ==================================================
 
 Own checks on r14, run by hand from the same checkout while the sign-off run was in its DRC: scan shift through

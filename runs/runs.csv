@@ -12,5 +12,5 @@ r10,fca137c,GDS and sign-off without DRC,8.51,-0.21 (signoff; 8 cloned-gate enab
 r11,623d43d,GDS and sign-off without DRC (stopped),8.51,met (signoff; 57 of 57 slack items),0.00,met (signoff),0,not finished; router checker 7999 min-area Metal2 and 2 spacing faults,823224 (final),39605 (final),routed-layout ECO stage with a full reroute; tree of buf_8 and buf_4; three more spare gates; flow clock 2.756 ns latest and 0.439 ns spread after the ECO; 9 slew pins and 1 capacitance pin over; 5 scan inputs lost their port buffers
 r12,a3576c5,detailed route (stopped),8.51,n/a,n/a,n/a,0,not run,not counted,not counted,ECO with scaled extraction and placement estimate; its trial on r10 stopped with EST-0104; the ECO stage was taken out
 r13,4e00582,GDS and full sign-off,8.51,+0.181 (signoff),0.00,+0.054 (signoff fast),0,0 markers (kit deck); router checker pass,832583 (final),40130 (final),no routed-layout ECO; balance on Metal5 at 0.16 fF/um; 30% electrical margin at global route; own clock 2.712 ns / 0.538 ns; SIGNOFF FAIL on 9 slew pins 1.2% over and 8 unbuffered scan_in ports and on the faults check (own spare check knew only the old cluster)
-r14,258ea5e,GDS and full sign-off,8.51,+0.202 (signoff),0.00,+0.063 (signoff fast),0,running (r13: 0 markers),833013 (final),40121 (final),scan_in buffers; 40% electrical margin at global route; own clock 2.716 ns / 0.582 ns; every check finished before DRC passed; DRC faults and record still running when recorded
+r14,258ea5e,GDS and full sign-off,8.51,+0.202 (signoff),0.00,+0.063 (signoff fast),0,0 markers,833013 (final),40121 (final),scan_in buffers; 40% electrical margin at global route; own clock 2.716 ns / 0.582 ns; SIGNOFF PASS for eeu (30 checks); own checks pass
 b01,f143940 (scripts) on r14,revision B step 2 GDS and sign-off without DRC,8.51,+0.075 (signoff),0.00,+0.062 (signoff fast),0,not run; router checker 6 Metal2 spacing faults,same as r14,same as r14,metal-only ECO on spares: 14 and 25 spare cells; equiv rtl frozen pass; base-layer XOR clean; scan shift pass; clock 2.717 ns / 0.582 ns

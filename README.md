@@ -14,13 +14,11 @@ routed nets only.
 
 ## Targets and results
 
-Revision A is not signed off yet. Run r14 (commit 258ea5e) was built and checked by one `make signoff` from the
-placement stage of r13, whose synthesis and floorplan inputs it shares. Its sign-off run had passed every check
-that it had finished when this was written, DRC, faults and the record still running (`runs/r14_full_signoff.rst`).
-The run before it, r13, passed DRC with 0 markers and failed only electrical (nine pins 1.2% over the slew limit,
-eight unbuffered scan inputs, both fixed in r14) and faults (an own check that did not know the new spare
-cluster, fixed since). Revision B is built from r14 and checked without DRC; it fails routing (below). Figures
-name their run; the records are in `runs/`.
+Revision A is signed off: run r14 (commit 258ea5e), built and checked by one `make signoff`, gave SIGNOFF PASS
+for `eeu` (30 checks passed, DRC with 0 markers), and every own check passed on it (`runs/r14_full_signoff.rst`).
+The run started from the placement stage of r13, whose synthesis and floorplan inputs it shares, and its faults
+check and own checks ran on commit 2bf9c95, which fixed the spare check. Revision B is built from r14 and checked
+without DRC; it is not signed off (below). Figures name their run; the records are in `runs/`.
 
 | target | limit | revision A, r14 (commit 258ea5e) | revision B on r14 (step 2) | source |
 |---|---|---|---|---|
@@ -39,9 +37,9 @@ name their run; the records are in `runs/`.
 | slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | sign-off |
 | antennas | ratio 200 at most | 0 nets over | 0 nets over | sign-off |
 | routing | no router violation | pass | 6 Metal2 spacing faults beside ECO nets | sign-off |
-| DRC / LVS | clean | running on r14 (r13: 0 markers) / clean (SRAMs as the kit's black boxes) | not run / clean | sign-off |
-| static IR drop | 3% per rail | pass (r13: 0.067%, 0.81 mV) | pass | sign-off |
-| power on the workload | | pass (r13: 49.3 mW) | pass | sign-off |
+| DRC / LVS | clean | 0 markers / clean (SRAMs as the kit's black boxes) | not run / clean | sign-off |
+| static IR drop | 3% per rail | 0.066% (0.80 mV) | pass | sign-off |
+| power on the workload | | 49.2 mW | pass | sign-off |
 | spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area, 124.7 um worst | same cells, 124.7 um | own check |
 | scan | 8 chains, shift and capture | 8 chains of 925 or 926 cells, shift and capture with each clock pass | 8 chains, shift and capture with each clock pass | own check |
 | TopMetal2 | nothing drawn | nothing drawn | nothing drawn | own check |
