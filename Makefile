@@ -149,12 +149,15 @@ SCAN_ODB ?= $(LATEST_ODB)
 scan: detail-place
 	@cat $(REPORTS)/3_4_scan_chains.rpt
 
+SPARES_REPORT ?= $(FLOW_DIR)/spares.rpt
+SCAN_WORK ?= $(FLOW_DIR)/scan_shift
+
 check-spares:
-	ODB=$(SPARES_ODB) REPORT=$(FLOW_DIR)/spares.rpt \
+	ODB=$(SPARES_ODB) REPORT=$(SPARES_REPORT) \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
 
 scan-shift:
-	ODB=$(SCAN_ODB) WORK=$(FLOW_DIR)/scan_shift NUM_CORES=$(NUM_CORES) bash scripts/scan_shift.sh
+	ODB=$(SCAN_ODB) WORK=$(SCAN_WORK) NUM_CORES=$(NUM_CORES) bash scripts/scan_shift.sh
 
 # OWN LAYOUT CHECKS
 GDS ?= $(RESULTS)/6_final.gds
@@ -175,8 +178,11 @@ cell-classes:
 	  grep -E '^(database|[0-9]_[a-z_]+\.odb)' $$log; \
 	done | tee $(FLOW_DIR)/cell_classes.rpt
 
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+
 check-clock-tree:
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl
 
 # SIGN-OFF
@@ -185,20 +191,26 @@ check-clock-tree:
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spares check-topmetal2 bench-figures cell-classes \
-	revision-b-bench revision-b check-eco-cells-case check-base-layers-case signoff-b
+	check-eco-cells-case check-base-layers-case scan-shift-b check-clock-tree-b check-spares-b check-topmetal2-b
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
+
+# The three sign-off runs (revision A and each B step) run side by side once both revisions are built, with
+# SIGNOFF_JOBS threads each, since DRC takes most of each run's 90 minutes. The own checks follow them.
+SIGNOFF_RUNS = signoff-run+signoff-b-step1+signoff-b-step2
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_SIDE_JOBS ?= 5
 
 .PHONY: signoff signoff-run bench-figures bench-figures-cases
 
 signoff: final
-	SCAN_ODB=$(RESULTS)/6_final.odb SPARES_ODB=$(RESULTS)/6_final.odb \
-	  bash scripts/signoff_checks.sh signoff-run $(SIGNOFF_CHECKS)
+	SCAN_ODB=$(RESULTS)/6_final.odb SPARES_ODB=$(RESULTS)/6_final.odb SIDE_JOBS=$(SIGNOFF_SIDE_JOBS) \
+	  bash scripts/signoff_checks.sh revision-b-bench revision-b signoff-b-inputs $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
 # Every run empties its folder first, so the full run keeps its own, and its log lies beside it.
 # --record writes the run's figures to runs/signoff.csv. Only a SIGNOFF PASS verdict passes here.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/eeu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/eeu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "verdict: $$(tail -n 1 $(SIGNOFF_OUT).log)"; exit 1; }
 
 bench-figures:

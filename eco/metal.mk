@@ -89,17 +89,38 @@ check-base-layers-case:
 	@echo "a moved cell fails as expected"
 
 # SIGN-OFF
-# One run per step, each in its own folder. The runs record nothing, since runs/signoff.csv holds
-# revision A's figures.
+# One run per step, each in its own folder, which may run side by side. The runs record nothing,
+# since runs/signoff.csv holds revision A's figures.
 B_SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
-signoff-b: $(B_RESULTS)/step1/6_final.gds $(B_RESULTS)/step2/6_final.gds \
+.PHONY: signoff-b-inputs signoff-b-step1 signoff-b-step2
+
+signoff-b-inputs: $(B_RESULTS)/step1/6_final.gds $(B_RESULTS)/step2/6_final.gds \
 	$(B_RESULTS)/step1/1_2_yosys.v $(B_RESULTS)/step2/1_2_yosys.v
+
+signoff-b-step1 signoff-b-step2: signoff-b-step%: signoff-b-inputs
 	@mkdir -p build/signoff
-	for step in 1 2; do \
-	  signoff run signoff/eeu_b.toml -D step=$$step -D designs=$(REVISION_B_DIR) -D revision_a=$(A_RESULTS) \
-	    -D revision_b=$(B_RESULTS) -j $(NUM_CORES) --out build/signoff/b_step$$step $(B_SIGNOFF_FLAGS) \
-	    2>&1 | tee build/signoff/b_step$$step.log; \
-	  tail -n 1 build/signoff/b_step$$step.log | grep -q '^SIGNOFF PASS' || failed=1; \
-	done; \
-	exit $${failed:-0}
+	signoff run signoff/eeu_b.toml -D step=$* -D designs=$(REVISION_B_DIR) -D revision_a=$(A_RESULTS) \
+	  -D revision_b=$(B_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/b_step$* $(B_SIGNOFF_FLAGS) \
+	  2>&1 | tee build/signoff/b_step$*.log
+	@tail -n 1 build/signoff/b_step$*.log | grep -q '^SIGNOFF PASS' || { echo "verdict: $$(tail -n 1 build/signoff/b_step$*.log)"; exit 1; }
+
+signoff-b: signoff-b-step1 signoff-b-step2
+
+# OWN CHECKS ON REVISION B
+# The scan shift, clock tree, spare and TopMetal2 checks of revision A, run on step 2's final
+# database, extraction and GDS.
+.PHONY: scan-shift-b check-clock-tree-b check-spares-b check-topmetal2-b
+
+scan-shift-b: $(B_RESULTS)/step2/6_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$< SCAN_WORK=$(REVISION_B_DIR)/scan_shift
+
+check-clock-tree-b: $(B_RESULTS)/step2/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$< CLOCK_SPEF=$(B_RESULTS)/step2/6_final.spef
+
+check-spares-b: $(B_RESULTS)/step2/6_final.odb
+	$(MAKE) --no-print-directory check-spares SPARES_ODB=$< SPARES_REPORT=$(REVISION_B_DIR)/spares.rpt
+
+check-topmetal2-b: $(B_RESULTS)/step2/6_final.gds
+	$(MAKE) --no-print-directory check-topmetal2 GDS=$<

@@ -230,7 +230,44 @@ proc wire_shapes {net} {
       }
     }
   }
-  return $shapes
+  return [concat $shapes [wire_patches [$net getWire]]]
+}
+
+# Rectangles that the router adds to a wire (RECT in DEF, mostly minimum-area patches), which
+# the path iterator leaves out. The decoder gives each one's point and layer, and the wire's raw
+# entries its offsets (opcode 14, then three operands), which the decoder cannot return to Tcl.
+# The two counts must agree.
+proc wire_patches {wire} {
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch -- $opcode {
+      4 {set point [$decoder getPoint]}
+      5 {set point [lrange [$decoder getPoint_ext] 0 1]}
+      8 {
+        if {[llength $point] != 2 || [llength $patches] >= [llength $offsets]} {
+          error "patch of [[$wire getNet] getName] without a point or an offset"
+        }
+        lassign $point x y
+        lassign [lindex $offsets [llength $patches]] x_low y_low x_high y_high
+        lappend patches [list segment [$decoder getLayer] [expr {$x + min($x_low, $x_high)}] [expr {$y + min($y_low, $y_high)}] \
+          [expr {$x + max($x_low, $x_high)}] [expr {$y + max($y_low, $y_high)}]]
+      }
+    }
+  }
+  rename $decoder ""
+  if {[llength $patches] != [llength $offsets]} {
+    error "[[$wire getNet] getName]: [llength $patches] patches decoded, [llength $offsets] in the wire"
+  }
+  return $patches
 }
 
 # CLOCK CLEARANCE

@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
-# The views of one routed revision. Revision A comes from this build folder's final database, and
-# another revision from HANDOFF_ODB, HANDOFF_GDS and HANDOFF_OUT given on the command line.
+# `make handoff` builds the views of revision A from this build folder's final database into
+# build/handoff/a, and those of revision B from step 2 of the B stepping into build/handoff/b.
+# `make handoff-views` builds one revision's views, revision A's unless HANDOFF_ODB, HANDOFF_GDS and
+# HANDOFF_OUT are given on the command line.
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_OUT ?= build/handoff/a
@@ -44,9 +46,15 @@ endef
 HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 HANDOFF_STA = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 
-handoff: $(HANDOFF_OUT)/manifest.txt
+handoff: final
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory $(B_RESULTS)/step2/6_final.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(B_RESULTS)/step2/6_final.odb \
+	  HANDOFF_GDS=$(B_RESULTS)/step2/6_final.gds HANDOFF_OUT=build/handoff/b
+
+handoff-views: $(HANDOFF_OUT)/manifest.txt
 
 $(HANDOFF_OUT)/eeu.gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_OUT)
