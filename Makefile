@@ -195,10 +195,13 @@ SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spa
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 
 # The three sign-off runs (revision A and each B step) run side by side once both revisions are built, with
-# SIGNOFF_JOBS threads each, since DRC takes most of each run's 90 minutes. The own checks follow them.
+# SIGNOFF_SIDE_JOBS threads each, since DRC takes most of each run's 90 minutes. The own checks follow them.
+# Memory bounds the threads: at 5 each, the release run r15 used up to 47 GB of this machine's 47 GB (each
+# run holds about 6.5 GB, and each DRC or LVS task 1 to 3 GB). 3 each is the default for that reason; its
+# peak was not measured.
 SIGNOFF_RUNS = signoff-run+signoff-b-step1+signoff-b-step2
 SIGNOFF_JOBS ?= $(NUM_CORES)
-SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_SIDE_JOBS ?= 3
 
 .PHONY: signoff signoff-run bench-figures bench-figures-cases
 

@@ -45,7 +45,8 @@ Clocks
 * ``clk_pix`` is the pixel clock, 117.5 MHz (8.51 ns), from the chip's clock generator at the block's southwest
   corner. Inside the block a root buffer beside the pin drives a trunk to the die centre. Insertion delay is at most
   3.0 ns and skew at most 0.6 ns at the slow corner over every sink, macro clock pins included (own check on the
-  final layout of run r14: 2.716 ns latest, 0.582 ns skew over 7,361 sinks).
+  final layout of release run r15: 2.716 ns latest, 0.582 ns skew over 7,361 sinks in revision A, 2.717 ns and
+  0.582 ns in revision B).
 * ``clk_reg`` is the register bus clock, 50 MHz, asynchronous to ``clk_pix``. Only the register port's interface
   flops run on it, on a small tree beside the port.
 * In scan shift both clocks run at 25 MHz from the tester. In capture, pulse one clock per pattern, never both,
@@ -80,15 +81,16 @@ Power
 The block's supply pins are vertical ``VDD`` and ``VSS`` straps on TopMetal1, 4.0 um wide at a pitch of 75.6 um,
 over the whole block. The chip feeds them from TopMetal2, which the block leaves free. Inside, they reach the
 Metal1 rails through via stacks, and Metal5 straps 2 um wide at a 20 um pitch join them to the SRAMs' upright
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Static IR drop inside the block is 0.067% (0.81 mV) on the
-sign-off workload at 49.3 mW (run r13), against the specification's 3% per rail, so nearly all of that budget is left to
-the chip's grid above the block.
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Static IR drop inside the block is 0.0665% (0.80 mV) on the
+sign-off workload at 49.25 mW in revision A and 49.26 mW in revision B (release run r15), against the
+specification's 3% per rail, so nearly all of that budget is left to the chip's grid above the block.
 
 Timing views
 ============
 
-``make handoff`` writes the views of a routed revision into ``build/handoff/a`` (revision A) and
-``build/handoff/b`` (revision B), with a manifest of sizes and checksums.
+``make handoff`` writes the views of both revisions into ``build/handoff/a`` (revision A, from its final database)
+and ``build/handoff/b`` (revision B, from step 2 of the B stepping), each with a manifest of sizes and checksums.
+``make handoff-views`` writes one revision's.
 
 ================================ =====================================================================================
 view                             use

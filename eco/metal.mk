@@ -89,9 +89,10 @@ check-base-layers-case:
 	@echo "a moved cell fails as expected"
 
 # SIGN-OFF
-# One run per step, each in its own folder, which may run side by side. The runs record nothing,
-# since runs/signoff.csv holds revision A's figures.
-B_SIGNOFF_FLAGS ?=
+# One run per step, each in its own folder, which may run side by side. Each records its figures
+# in runs/signoff.csv under its own name (eeu_b-step1, eeu_b-step2), beside revision A's, since the
+# record check compares every run with its row there.
+B_SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
 .PHONY: signoff-b-inputs signoff-b-step1 signoff-b-step2

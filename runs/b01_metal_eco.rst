@@ -89,3 +89,6 @@ ordinary wires. Own checks on step 2: clock insertion 2.717 ns and skew 0.582 ns
 TopMetal2 pass, scan shift through all 8 chains and capture with each clock alone (pass).
 
 Not run on r14: step 1's sign-off, DRC of either step, and the handoff views of revision B.
+
+Correction (run b02): the 6 spacing faults came from the router's patches on held nets, which the copy of the held
+wiring left out, not from how the router spaces against special wiring (``runs/b02_held_patches.rst``).

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs each make target given, whatever the others give, and fails at the end if any failed.
 # Targets joined by '+' run side by side, each with SIDE_JOBS threads for its sign-off run and its
-# output in build/signoff/<target>.out, shown once all of them have ended.
+# output in build/signoff/<target>.out, shown once all of them have ended. They start SIDE_STAGGER
+# seconds apart.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +28,8 @@ for item in "$@"; do
             echo "=== $target (side by side with the rest of $item)"
             make --no-print-directory SIGNOFF_JOBS="${SIDE_JOBS:-4}" "$target" > "build/signoff/$target.out" 2>&1 &
             pids+=($!)
+            # Runs that record write runs/signoff.csv as they end: starts apart keep the ends apart.
+            sleep "${SIDE_STAGGER:-180}"
         done
         for index in "${!group[@]}"; do
             wait "${pids[$index]}"
