@@ -26,9 +26,9 @@ over the stated span.
 ============ ================================================================ ==========================================
 edge         pins, in order                                                   span
 ============ ================================================================ ==========================================
-west         ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tuser``,                mouth of the channel between macros M0
+west         ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tuser``,               mouth of the channel between macros M0
              ``s_axis_tvalid``, ``s_axis_tready``                             and M1
-west         ``reg_ack``, ``reg_addr[0]`` to ``[9]``, ``reg_rdata[0]`` to      mouth of the channel between M2 and M3
+west         ``reg_ack``, ``reg_addr[0]`` to ``[9]``, ``reg_rdata[0]`` to     mouth of the channel between M2 and M3
              ``[15]``, ``reg_req``, ``reg_wdata[0]`` to ``[15]``, ``reg_we``
 east         ``m_vid_data[24]`` to ``[47]``                                   mouth of the channel between K0 and K1
 east         ``m_vid_data[0]`` to ``[23]``, ``m_vid_valid``                   mouth of the channel between K2 and K3

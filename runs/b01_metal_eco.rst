@@ -1,6 +1,6 @@
-===========================================
+==============================================
 b01: B stepping by metal-only ECO, first runs
-===========================================
+==============================================
 
 The scripts in ``eco/`` make revision B from revision A's routed database in two steps: step 1 adds the trap
 suppression, step 2 the ``STATUS.EARLY_START`` bit and the ``REVISION`` code 0x0002. Each step takes free spare
@@ -17,7 +17,7 @@ The whole chain ran on a copy of r10's routed database (commit of the scripts: t
                               step 1                              step 2
 ============================= =================================== ===================================================
 ECO script (edit and route)   312 s                               388 s
-spare cells used              14 (4 NAND2, 4 NOR2, 6 MUX2)         25 (3 flops, 6 NAND2, 10 NOR2, 1 MUX2, 3 INV,
+spare cells used              14 (4 NAND2, 4 NOR2, 6 MUX2)        25 (3 flops, 6 NAND2, 10 NOR2, 1 MUX2, 3 INV,
                                                                   2 A21OI)
 other cells rewired           6 decision gates                    2 revision tie loads, ``read_data[1]`` D
 nets changed / other moved    40 / 4                              70 / 6

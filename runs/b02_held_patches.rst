@@ -46,3 +46,12 @@ spare count (own)             pass                                pass
 base layers against A (own)   no difference on 10 layers          no difference on 10 layers
 signoff routing               pass (6 of 6)                       pass (6 of 6)
 ============================= =================================== ===================================
+
+Sign-off
+========
+
+Both steps were signed off in the release run's clone (``runs/r15_release.rst``): ``signoff run signoff/eeu_b.toml
+--record`` gave SIGNOFF PASS for ``eeu_b-step1`` and ``eeu_b-step2``, 30 checks each, DRC with 0 markers, routing,
+equivalence (step 1 against patch 1 alone, step 2 against both), rtl and frozen passing. Step 2: setup +0.0748 ns
+at slow (worst path ``u_input/state[1]`` to ``u_lbuf_ctrl.g_channel[0].address_copy[1]``; step 1 keeps revision
+A's +0.2015 ns), hold +0.0624 ns at fast, 49.26 mW, IR drop 0.0665%.

@@ -1,6 +1,6 @@
-===============================================
+=================================================
 r07: scripted clock tree, first version (stopped)
-===============================================
+=================================================
 
 ``make final`` on a clean checkout of commit b17882a on 8 threads: the first run with the scripted trunk, split and
 taps, the balancing buffers, the clock fanout split and a delay cell on every ``A_DIN`` net. Placement is that of

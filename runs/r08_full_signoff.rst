@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r08: first routed GDS with chains, spares and the tree
-=====================================================
+======================================================
 
 ``make final`` on a clean checkout of commit 7e8c11c on 8 threads, started from the placement of r07 (equal inputs
 up to placement; the stage digests reran only the tree stage onwards). The tree stage took 2 minutes, global route

@@ -42,8 +42,9 @@ equiv, rtl, frozen  pass, pass, n/a         pass, pass, pass        pass, pass, 
 
 Each B run failed one check, ``record``: ``runs/signoff.csv`` had no row for ``eeu_b-step1`` or ``eeu_b-step2``,
 since the B runs were made without ``--record``. Every other check passed, DRC included. ``B_SIGNOFF_FLAGS`` now
-defaults to ``--record``, and both B runs were run again with it on the same databases; their verdicts are
-below.
+defaults to ``--record``, and both B runs were run again with it on the same databases, 7 threads each, side by
+side (about 92 minutes): SIGNOFF PASS for ``eeu_b-step1`` and ``eeu_b-step2``, 30 checks each, DRC with 0 markers,
+the same figures, and a row of each in ``runs/signoff.csv``.
 
 B's worst setup path at slow is ``u_input/state[1]`` to ``u_lbuf_ctrl.g_channel[0].address_copy[1]``: step 2 loads
 the input unit's state bits with its line-start logic, and the address copies, A's binding class, lose 0.127 ns.
@@ -51,11 +52,19 @@ the input unit's state bits with its line-start logic, and the address copies, A
 Own checks
 ==========
 
-All 18 own steps of ``make signoff`` passed (``sign-off steps: 18 passed, 2 failed``, the two being the B runs'
-record check): revision B's bench, both ECO steps with the spare count and base-layer XOR, scan shift and capture,
+``make signoff`` ended with ``sign-off steps: 18 passed, 2 failed``, the two being the B runs (their record
+check), and took 137 minutes after ``make final``. The 18 that passed are revision A's sign-off run and: revision
+B's bench, both ECO steps with the spare count and base-layer XOR, scan shift and capture,
 four-state simulation, clock tree (A: 2.716 ns / 0.582 ns over 7,361 sinks; B: 2.717 ns / 0.582 ns), floorplan,
 spares (124.7 um on both), TopMetal2 (both), bench figures, the cell table, and the failing cases of the spare
 count (both steps at once: 39 cells, over 30) and the XOR (one cell moved: Activ, GatPoly, Cont and pSD differ).
+
+Hand-off
+========
+
+``make handoff`` in the same clone, on 2 threads, built the views of both revisions in one command in 651 s
+(``build/handoff/a`` and ``build/handoff/b``), every read-back check passing. The two LEF abstracts are identical,
+as the frozen outline and pins require.
 
 Memory
 ======

@@ -16,3 +16,37 @@ eeu,setup_slack_ns,0.201505
 eeu,synth_cells,23731
 eeu,timed_endpoints,70550
 eeu,wire_length_um,2.83928e+06
+eeu_b-step1,bench_latency_cycles,10
+eeu_b-step1,bench_line_end_latency_cycles,12
+eeu_b-step1,bench_pixels_per_clock,1.9991
+eeu_b-step1,cell_area_um2,833013
+eeu_b-step1,core_area_um2,6.05082e+06
+eeu_b-step1,die_area_um2,6.16179e+06
+eeu_b-step1,die_aspect,1.66451
+eeu_b-step1,excepted_endpoints,29052
+eeu_b-step1,exceptions,15
+eeu_b-step1,hold_slack_ns,0.062429
+eeu_b-step1,max_delays_ns,8.5
+eeu_b-step1,period_ns,8.51
+eeu_b-step1,power_mw,49.2498
+eeu_b-step1,setup_slack_ns,0.201506
+eeu_b-step1,synth_cells,23743
+eeu_b-step1,timed_endpoints,70550
+eeu_b-step1,wire_length_um,2.84232e+06
+eeu_b-step2,bench_latency_cycles,10
+eeu_b-step2,bench_line_end_latency_cycles,12
+eeu_b-step2,bench_pixels_per_clock,1.9991
+eeu_b-step2,cell_area_um2,833013
+eeu_b-step2,core_area_um2,6.05082e+06
+eeu_b-step2,die_area_um2,6.16179e+06
+eeu_b-step2,die_aspect,1.66451
+eeu_b-step2,excepted_endpoints,29064
+eeu_b-step2,exceptions,15
+eeu_b-step2,hold_slack_ns,0.062431
+eeu_b-step2,max_delays_ns,8.5
+eeu_b-step2,period_ns,8.51
+eeu_b-step2,power_mw,49.2574
+eeu_b-step2,setup_slack_ns,0.074812
+eeu_b-step2,synth_cells,23788
+eeu_b-step2,timed_endpoints,70568
+eeu_b-step2,wire_length_um,2.85083e+06

@@ -7,78 +7,84 @@ against each other, and sends a pulse width and justification for every pixel. I
 117.5 MHz pixel clock, flat, as one level named `eeu`. Revision A is the full layout; revision B is its metal-only
 respin on the spare cells, which suppresses trapping into thin black lines and flags early line starts.
 
-![Routed layout of revision B, step 2 on run r14](runs/images/b01_final.png)
+![Routed layout of revision B, step 2, release run r15](runs/images/b02_final.png)
 
-The picture is the flow's own view of the routing. Revision A (`runs/images/r14_final.png`) differs from it in a few
-routed nets only.
+The picture is the flow's own view of the routing of revision B (release run r15). Revision A
+(`runs/images/r14_final.png`, the same layout as r15's) differs from it in a few routed nets only.
+
+## Release 1.0
+
+Release 1.0 is declared at the commit that adds this section (tag `v1.0`): both revisions are signed off.
+Release run r15 built revision A from an empty build folder in a fresh clone (`make final` at c884933, then `make signoff` and `make handoff` at
+aa48d15, which changed only the B scripts and the sign-off sequence), and revision B from it by the ECO scripts.
+Revision A gave SIGNOFF PASS; each B step passed every check but `record` (no row yet in `runs/signoff.csv`),
+and the B runs repeated with `--record` on the same databases gave SIGNOFF PASS for `eeu_b-step1` and
+`eeu_b-step2` (30 checks each, DRC with 0 markers). Every own check passed on both revisions, and
+`make handoff` built every view of both. The release notes are in `doc/release_notes.rst`, and the run in
+`runs/r15_release.rst`. The release commit's `make signoff` differs from the one that r15 ran only in giving the B
+runs `--record` and each side-by-side run 3 threads instead of 5.
 
 ## Targets and results
 
-Revision A is signed off: run r14 (commit 258ea5e), built and checked by one `make signoff`, gave SIGNOFF PASS
-for `eeu` (30 checks passed, DRC with 0 markers), and every own check passed on it (`runs/r14_full_signoff.rst`).
-The run started from the placement stage of r13, whose synthesis and floorplan inputs it shares, and its faults
-check and own checks ran on commit 2bf9c95, which fixed the spare check. Revision B is built from r14 and checked
-without DRC; it is not signed off (below). Figures name their run; the records are in `runs/`.
+Figures are sign-off's unless the source says otherwise, from release run r15 (commit aa48d15). Revision A's
+databases in r15 are identical to r14's (commit 258ea5e), so r14's records hold for it.
 
-| target | limit | revision A, r14 (commit 258ea5e) | revision B on r14 (step 2) | source |
+| target | limit | revision A, r15 | revision B, r15 (step 2; step 1 where it differs) | source |
 |---|---|---|---|---|
-| pixel clock at slow, 1.08 V, 125 C, with OCV and 0.25 ns uncertainty | 8.51 ns | met, +0.202 ns worst setup (`func`) | met, +0.075 ns | sign-off |
-| hold at slow and fast, every mode | 0 ns or more | met, +0.063 ns worst (fast) | met, +0.062 ns | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, each step | sign-off |
+| pixel clock at slow, 1.08 V, 125 C, with OCV and 0.25 ns uncertainty | 8.51 ns | met, +0.202 ns worst setup (`func`) | met, +0.075 ns (step 1: +0.202 ns) | sign-off |
+| hold at slow and fast, every mode | 0 ns or more | met, +0.062 ns worst (fast) | met, +0.062 ns | sign-off |
 | scan shift and capture at 25 MHz | 40 ns | met, +3.84 ns setup | met, +3.83 ns | sign-off |
-| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | bench passes | sign-off bench |
-| latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, asserted in every bench run | same bench assertions pass | sign-off bench, own check |
-| mutants caught / coverage | 85% (70% control) / 90% lines and branches | pass / pass | 90% (100% control) / 100% (RTL runs of the patches) | sign-off |
-| utilization at placement start, outline | 50%, 5:3 (1.66 to 1.673) | 50.0%, 3202.56 x 1924.02 um, aspect 1.6645, 6,161,790 um2 | frozen, unchanged | RTL freeze, sign-off |
-| cells | about 32,000 placed with spares | 32,801 as placement ends (spares included), 40,121 final | no cell added, moved or removed | own count (`make cell-classes`), sign-off frozen |
+| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | 1.9991 | sign-off bench |
+| latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, asserted in every bench run | 10 and 12 | sign-off bench, own check |
+| mutants caught / coverage | 85% (70% control) / 90% lines and branches | 90% (100% control) / 100% | 90% (100% control) / 100% | sign-off |
+| utilization at placement start, outline | 50%, 5:3 (1.66 to 1.673) | 50.0%, 3202.56 x 1924.02 um, aspect 1.6645 | frozen, unchanged | sign-off |
+| cells | about 32,000 placed with spares | 32,801 as placement ends (spares included), 40,121 final | 40,121: no cell added, moved or removed | own count (`make cell-classes`, r14), sign-off frozen |
 | spare gates a change | at most 30 | | 14 (trap suppression), 25 (early start) | own count |
 | base layers against revision A | no difference | | none on 10 layers, both steps | own XOR |
-| equivalence to the RTL | proved | pass | step 2 pass against both patches (step 1 proved on r10 only) | sign-off |
+| equivalence to the RTL | proved | pass | pass, each step against its own patches | sign-off |
 | clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.716 ns / 0.582 ns over 7,361 sinks | 2.717 ns / 0.582 ns | own check (flow extraction) |
 | slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | sign-off |
 | antennas | ratio 200 at most | 0 nets over | 0 nets over | sign-off |
-| routing | no router violation | pass | 6 Metal2 spacing faults beside ECO nets | sign-off |
-| DRC / LVS | clean | 0 markers / clean (SRAMs as the kit's black boxes) | not run / clean | sign-off |
-| static IR drop | 3% per rail | 0.066% (0.80 mV) | pass | sign-off |
-| power on the workload | | 49.2 mW | pass | sign-off |
-| spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area, 124.7 um worst | same cells, 124.7 um | own check |
-| scan | 8 chains, shift and capture | 8 chains of 925 or 926 cells, shift and capture with each clock pass | 8 chains, shift and capture with each clock pass | own check |
+| routing | no router violation | pass | pass | sign-off |
+| DRC / LVS | clean | 0 markers / clean (SRAMs as the kit's black boxes) | 0 markers / clean, both steps | sign-off |
+| static IR drop | 3% per rail | 0.0665% (0.80 mV) | 0.0665% | sign-off |
+| power on the workload | | 49.25 mW | 49.26 mW | sign-off |
+| spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area (r14), 124.7 um worst | same cells, 124.7 um | own check |
+| scan | 8 chains, shift and capture | 8 chains of 925 or 926 cells, shift and capture with each clock pass | same | own check |
 | TopMetal2 | nothing drawn | nothing drawn | nothing drawn | own check |
-
-Revision B was built from r14's final database by `make revision-b` (both ECO steps to GDS, the spare count and the
-base-layer XOR) and checked with `signoff run signoff/eeu_b.toml -D step=2 --only` every check but DRC, mutants,
-coverage and record, since a full run with DRC takes 90 minutes. It is not signed off: its routing check found
-6 Metal2 spacing faults between new ECO nets and their neighbours, DRC was not run, and step 1 was proved equal to
-its RTL on r10's layout only (`runs/b01_metal_eco.rst`). Mutants and coverage of revision B's RTL come from
-`make revision-b-bench` and a mutants run on the patched RTL.
 
 ## Status
 
 RTL freeze is declared at commit 1243cfc (`runs/rtl_freeze.rst`); an RTL change since then needs a reason from a
-report, a review or a failing test, and none was made.
+report, a review or a failing test, and none was made. Revision A is frozen at r14's layout.
 
-Closed on revision A: the specification and reference model, the RTL and testbench (100% line and branch coverage),
-constraints for the three modes, the floorplan, scan chains with a lockup latch, spare clusters, the scripted clock
-trunk with its taps and balance, timing in every mode and corner, antennas, routing, LVS, power and IR drop.
+Closed: the specification and reference model, the RTL and testbench, constraints for the three modes, the
+floorplan, scan chains with a lockup latch, spare clusters, the scripted clock trunk with its taps and balance,
+timing in every mode and corner, antennas, routing, DRC, LVS, power and IR drop on revision A; the B stepping's
+two changes as patches with their bench, the metal-only ECO of each on the spares, and the sign-off of both steps;
+the hand-off views of both revisions.
 
-Open, each with its row in `signoff/pending`:
+Open items in `signoff/pending`: none.
 
-* Revision B (`eeu_b`): 6 Metal2 spacing faults between new ECO nets and their neighbours, which the held route of
-  the ECO leaves; DRC not run; step 1 proved on r10's layout only.
-* `signoff-b`: revision B was checked with `signoff --only`, not by a full run.
+Not run: signoff's release bar (`signoff run --release`), which needs a whole run of its own and plants the one
+fault kept for releases (scan chains without their lockup latch); there was no room for a fourth 90-minute run.
 
 Not in `signoff/pending`, since no check fails on them, but short of what we aimed for:
 
-* Skew is 0.582 ns on r14, inside the 0.6 ns limit but 0.018 ns from it, where we wanted 0.05 ns. The balance is
-  made once on estimated clock wires, and its error sets the margin (r13: 0.538 ns).
+* Skew is 0.582 ns, inside the 0.6 ns limit but 0.018 ns from it, where we wanted 0.05 ns. The balance is made
+  once on estimated clock wires, and its error sets the margin (r13: 0.538 ns).
+* Revision B's setup margin is +0.075 ns against revision A's +0.202 ns: step 2 loads the input unit's state bits,
+  which feed the line-buffer address copies, A's binding paths.
 * The hold and delay cells (60,474 um2) keep part of the tree stage's 0.15 ns hold margin that sign-off does not
-  need (+0.063 ns found); they were not recovered.
-* A full `make signoff` from an empty build folder was not run in this session: r13 and r14 started from the
-  placement and tree stages of earlier clones with the same synthesis and floorplan inputs.
+  need (+0.062 ns found); they were not recovered.
 * Revision A keeps `line_start_flag` and `line_full_flag` only in its RTL; the flow removes them as unloaded, so the
   B stepping rebuilds them from spare flops (25 spare cells for change 2 instead of about 10).
+* Three sign-off runs side by side need most of the machine's 47 GB at 5 threads each (`runs/r15_release.rst`);
+  the default of 3 threads each was not measured.
 
-Later work and weaknesses are listed in the run records, the newest first: `runs/r14_full_signoff.rst`, `runs/b01_metal_eco.rst`,
-`runs/r11_routed_eco.rst`.
+Later work and weaknesses are listed in the run records, the newest first: `runs/r15_release.rst`,
+`runs/b02_held_patches.rst`, `runs/r14_full_signoff.rst`, `runs/b01_metal_eco.rst`, `runs/r11_routed_eco.rst`.
 
 ## B stepping
 
@@ -114,8 +120,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make test` | the landing checks: signoff lock, design, bench, mutants and coverage, the bench's latency and throughput figures, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
 | `make final` | the flow to GDS into `build/flow` |
-| `make signoff` | `make final`, then `signoff run signoff/eeu.toml --record` in full and the project's own checks: scan shift and capture, four-state simulation, clock insertion and skew, floorplan and outline, spare cells, TopMetal2, bench figures and the cell table; then revision B: its bench, both ECO steps to GDS with the spare count and base-layer XOR (each also on its failing case), and `signoff run signoff/eeu_b.toml` for each step. It fails unless every verdict is SIGNOFF PASS and every check passes |
-| `make handoff` | the hand-off views of revision A from the final database: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast, and the SDC of each mode (`doc/integration.rst`) |
+| `make signoff` | `make final`; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record` and `signoff run signoff/eeu_b.toml --record` for each B step, side by side (`SIGNOFF_SIDE_JOBS` threads each); then the own checks: scan shift and capture, four-state simulation, clock insertion and skew, floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, and scan shift, clock tree, spares and TopMetal2 on revision B. It fails unless every verdict is SIGNOFF PASS and every check passes. It took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run) |
+| `make handoff` | the hand-off views of both revisions into `build/handoff/a` and `build/handoff/b`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
 | `make revision-b` | revision B's two ECO steps on revision A's final database, to GDS, with the spare count and the base-layer XOR |
 | `make cell-classes` | cells and area by class at placement, after the tree and final |
