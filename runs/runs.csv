@@ -15,4 +15,4 @@ r13,4e00582,GDS and full sign-off,8.51,+0.181 (signoff),0.00,+0.054 (signoff fas
 r14,258ea5e,GDS and full sign-off,8.51,+0.202 (signoff),0.00,+0.063 (signoff fast),0,0 markers,833013 (final),40121 (final),scan_in buffers; 40% electrical margin at global route; own clock 2.716 ns / 0.582 ns; SIGNOFF PASS for eeu (30 checks); own checks pass
 b01,f143940 (scripts) on r14,revision B step 2 GDS and sign-off without DRC,8.51,+0.075 (signoff),0.00,+0.062 (signoff fast),0,not run; router checker 6 Metal2 spacing faults,same as r14,same as r14,metal-only ECO on spares: 14 and 25 spare cells; equiv rtl frozen pass; base-layer XOR clean; scan shift pass; clock 2.717 ns / 0.582 ns
 r15,c884933 (flow) and aa48d15 (B scripts and sign-off),clean-checkout build to GDS and full sign-off of A and both B steps,8.51,+0.202 (signoff),0.00,+0.062 (signoff fast),0,0 markers,833013 (final),40121 (final),release run: every database identical to r14's; SIGNOFF PASS for eeu (30 checks); own checks 18 of 18 pass; B steps 30 checks passed each with record failed (no row in runs/signoff.csv)
-b02,aa48d15 on r15,revision B steps 1 and 2 to GDS and full sign-off,8.51,+0.075 (signoff step 2),0.00,+0.062 (signoff fast),0,0 markers both steps; router checker pass,same as r15,same as r15,held wiring copies the router's patches; 14 and 25 spare cells; 0 router violations; base-layer XOR clean; the 6 Metal2 spacing faults of b01 gone
+b02,aa48d15 on r15,revision B steps 1 and 2 to GDS and full sign-off,8.51,+0.075 (signoff step 2),0.00,+0.062 (signoff fast),0,0 markers both steps; router checker pass,same as r15,same as r15,held wiring copies the router's patches; SIGNOFF PASS for eeu_b-step1 and eeu_b-step2 with --record (30 checks each); 14 and 25 spare cells; 0 router violations; base-layer XOR clean; the 6 Metal2 spacing faults of b01 gone
