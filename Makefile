@@ -202,12 +202,24 @@ BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 SIGNOFF_RUNS = signoff-run+signoff-b-step1+signoff-b-step2
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_SIDE_JOBS ?= 3
+SIGNOFF_STAGGER ?= 180
+SIGNOFF_MEMORY_LOG ?= build/signoff/memory.csv
 
-.PHONY: signoff signoff-run bench-figures bench-figures-cases
+# Revision A's flow and revision B's two steps are needed by all that follows ('!'): if one fails, the
+# summary lists the rest as not run.
+SIGNOFF_STEPS = final! revision-b-bench! revision-b! signoff-b-inputs! $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
-signoff: final
+.PHONY: signoff release signoff-run bench-figures bench-figures-cases
+
+signoff:
 	SCAN_ODB=$(RESULTS)/6_final.odb SPARES_ODB=$(RESULTS)/6_final.odb SIDE_JOBS=$(SIGNOFF_SIDE_JOBS) \
-	  bash scripts/signoff_checks.sh revision-b-bench revision-b signoff-b-inputs $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
+	  SIDE_STAGGER=$(SIGNOFF_STAGGER) MEMORY_LOG=$(SIGNOFF_MEMORY_LOG) bash scripts/signoff_checks.sh $(SIGNOFF_STEPS)
+
+# The release: make signoff with signoff's release bars on all three runs (nothing may be open, the
+# designs' own benches alone judge mutants and coverage, and the release-only faults are planted).
+# The release runs do not record: their record check compares each run with its row in runs/signoff.csv.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release B_SIGNOFF_FLAGS=--release
 
 # Every run empties its folder first, so the full run keeps its own, and its log lies beside it.
 # --record writes the run's figures to runs/signoff.csv. Only a SIGNOFF PASS verdict passes here.

@@ -1,25 +1,53 @@
 #!/bin/bash
 # Runs each make target given, whatever the others give, and fails at the end if any failed.
+# A target written with a trailing '!' is needed by all that follow: if it fails, the rest are not
+# run and the summary lists them as 'not run'.
 # Targets joined by '+' run side by side, each with SIDE_JOBS threads for its sign-off run and its
 # output in build/signoff/<target>.out, shown once all of them have ended. They start SIDE_STAGGER
-# seconds apart.
+# seconds apart. The summary gives each side-by-side run's verdict line.
+# With MEMORY_LOG set, the machine's used memory (MB, from free) is written there once a minute,
+# with the UTC time, for as long as the targets run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=()
 failures=0
+skipped=0
 count=0
 record() {
     count=$((count + 1))
     if [ "$1" -eq 0 ]; then
-        results+=("pass  $2")
+        results+=("pass     $2")
     else
-        results+=("FAIL  $2")
+        results+=("FAIL     $2")
         failures=$((failures + 1))
     fi
 }
 
+sampler=""
+if [ -n "${MEMORY_LOG:-}" ]; then
+    mkdir -p "$(dirname "$MEMORY_LOG")"
+    echo "utc,used_mb" > "$MEMORY_LOG"
+    ( while true; do
+        echo "$(date -u +%Y-%m-%dT%H:%M:%SZ),$(free -m | awk '/^Mem:/ {print $3}')" >> "$MEMORY_LOG"
+        sleep 60
+      done ) &
+    sampler=$!
+fi
+
+stopped=""
 for item in "$@"; do
+    needed=0
+    if [[ "$item" == *! ]]; then
+        needed=1
+        item=${item%!}
+    fi
+    if [ -n "$stopped" ]; then
+        count=$((count + 1))
+        skipped=$((skipped + 1))
+        results+=("not run  $item (after $stopped failed)")
+        continue
+    fi
     if [[ "$item" == *+* ]]; then
         IFS=+ read -r -a group <<< "$item"
         mkdir -p build/signoff
@@ -32,21 +60,34 @@ for item in "$@"; do
             sleep "${SIDE_STAGGER:-180}"
         done
         for index in "${!group[@]}"; do
+            target=${group[$index]}
             wait "${pids[$index]}"
             status=$?
-            echo "=== ${group[$index]}: output"
-            tail -n 40 "build/signoff/${group[$index]}.out"
-            record "$status" "${group[$index]}"
+            echo "=== $target: output"
+            tail -n 40 "build/signoff/$target.out"
+            verdict=$(grep -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' "build/signoff/$target.out" | tail -n 1)
+            record "$status" "$target: ${verdict:-no verdict line}"
         done
     else
         echo "=== $item"
         make --no-print-directory "$item"
-        record $? "$item"
+        status=$?
+        record "$status" "$item"
+        if [ "$status" -ne 0 ] && [ "$needed" -eq 1 ]; then
+            stopped=$item
+        fi
     fi
 done
+
+if [ -n "$sampler" ]; then
+    kill "$sampler" 2> /dev/null
+    wait "$sampler" 2> /dev/null
+    echo "memory: peak $(tail -n +2 "$MEMORY_LOG" | cut -d, -f2 | sort -n | tail -n 1) MB used over" \
+      "$(($(wc -l < "$MEMORY_LOG") - 1)) samples, in $MEMORY_LOG"
+fi
 
 echo
 echo "=== sign-off steps"
 printf '%s\n' "${results[@]}"
-echo "sign-off steps: $((count - failures)) passed, $failures failed"
-[ "$failures" -eq 0 ]
+echo "sign-off steps: $((count - failures - skipped)) passed, $failures failed, $skipped not run"
+[ "$failures" -eq 0 ] && [ "$skipped" -eq 0 ]
