@@ -242,6 +242,25 @@ bench-figures-cases:
 	  echo "$$log fails as expected: $${case#*:}"; \
 	done
 
+# RELEASED DATABASES
+# The SHA-1 of each database of the release run (runs/release_sha1.txt, written by scripts/release_sha1.sh):
+# a rebuild is compared with it. The failing case changes one hash of the list to zeros.
+RELEASE_SHA1 ?= runs/release_sha1.txt
+
+.PHONY: check-release-sha1 check-release-sha1-case
+
+check-release-sha1:
+	bash scripts/release_sha1.sh check $(RELEASE_SHA1)
+
+check-release-sha1-case:
+	@mkdir -p build/cases
+	awk '!done && /^[0-9a-f]+ / { $$1 = "0000000000000000000000000000000000000000"; done = 1 } { print }' \
+	  $(RELEASE_SHA1) > build/cases/release_sha1_one_wrong.txt
+	@if bash scripts/release_sha1.sh check build/cases/release_sha1_one_wrong.txt > build/cases/release_sha1_one_wrong.log; then \
+	  cat build/cases/release_sha1_one_wrong.log; echo "a wrong hash passed, a failure was expected"; exit 1; fi
+	@grep -F "RELEASE SHA-1 FAIL: 1 of" build/cases/release_sha1_one_wrong.log
+	@echo "a wrong hash fails as expected"
+
 # HAND-OFF
 include flow/handoff.mk
 
