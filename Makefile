@@ -195,10 +195,13 @@ SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spa
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 
 # The three sign-off runs (revision A and each B step) run side by side once both revisions are built, with
-# SIGNOFF_SIDE_JOBS threads each, since DRC takes most of each run's 90 minutes. The own checks follow them.
-# Memory bounds the threads: at 5 each, the release run r15 used up to 47 GB of this machine's 47 GB (each
-# run holds about 6.5 GB, and each DRC or LVS task 1 to 3 GB). 3 each is the default for that reason; its
-# peak was not measured.
+# SIGNOFF_SIDE_JOBS threads each, since DRC takes most of each run (about 90 minutes with IHP's extra rules, 40 without). The own checks follow.
+# Memory bounds the threads (each run holds about 6.5 GB, and each DRC or LVS task 1 to 3 GB), sampled once a
+# minute on this 15-core, 47 GB machine: at 5 threads each, make signoff in r15 used up to 47 GB (with two
+# other runs beside it); at 3 each, make release in r16 peaked at 31.3 GB (main DRC rules only), and make
+# signoff from a fresh clone at commit 004de5b at 39.4 GB (main and extra rules). So both keep 3 threads a
+# run, 9 of the 15 cores, and starts 180 s apart. 4 each was not measured: one more DRC or LVS task a run
+# could take make signoff past 47 GB.
 SIGNOFF_RUNS = signoff-run+signoff-b-step1+signoff-b-step2
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_SIDE_JOBS ?= 3

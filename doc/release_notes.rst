@@ -1,13 +1,68 @@
-=========================
-Semarang-EEU release 1.0
-=========================
+==========================
+Semarang-EEU release notes
+==========================
+
+Release 1.0.1
+=============
+
+Release 1.0.1 signs off release 1.0's layouts against signoff's release bars. It changes no layout, RTL, model,
+testbench or patch. The figures come from release run r16 (``runs/r16_release.rst``), which ran ``make release``
+once at commit 1524844 in a fresh clone with an empty build folder.
+
+What changed since 1.0
+----------------------
+
+* ``make release``: ``make signoff`` with ``signoff run --release`` on revision A and on both B steps. The release
+  runs do not record; each run's record check compares its figures with its row in ``runs/signoff.csv``.
+* The sign-off sequence stops after a failed build step (revision A's flow, revision B's bench, ECO or inputs) and
+  lists the rest as not run; its summary gives each sign-off run's verdict line; it samples the machine's used
+  memory once a minute into ``build/signoff/memory.csv``.
+* ``runs/release_sha1.txt`` (written by ``scripts/release_sha1.sh``) holds the SHA-1 of each of revision A's
+  stage databases and of both B steps' final databases, and ``make check-release-sha1`` compares a rebuild with
+  them.
+* The Makefile's comment gives the measured memory behind 3 threads a sign-off run.
+
+What was run
+------------
+
+========================================= ==============================================================================
+command                                   result in r16
+========================================= ==============================================================================
+``make release``                          ``sign-off steps: 21 passed, 0 failed, 0 not run`` in 2 hours 18 minutes
+revision A to GDS                         62 minutes in the flow (3,733 s); every database identical to r15's but the
+                                          global-route one, which equals r14's (the same DEF and route guides as r15's)
+revision B, both steps                    14 and 25 spare cells; final databases identical to r15's
+A's sign-off run, ``--release``           SIGNOFF PASS, 31 checks. The release-only fault ``scan_lockup_removed``
+                                          was planted and caught by the scan shift check (7 faults of 7)
+B's sign-off runs, ``--release``          SIGNOFF PASS on each step, 31 checks. Mutants 27 of 30 (control 20 of 20)
+(step 1, step 2)                          and coverage 100% of lines and branches by B's own design file alone
+DRC in all three runs                     0 markers with the kit's main rules (590); a release of over 10,000 cells
+                                          leaves out the extra rules, which gave 0 markers in r15's runs (862 rules)
+record in all three runs                  19 of 19 figures equal to ``runs/signoff.csv``
+own checks, both revisions                all 14 passed, with the figures of 1.0: clock 2.716 and 2.717 ns, skew 0.582
+                                          ns; spares 124.7 um; scan shift and capture; TopMetal2; failing cases
+``make check-release-sha1``               on r16's build: 16 of 16 equal; its failing case (one wrong hash) fails
+========================================= ==============================================================================
+
+Memory: the three sign-off runs at 3 threads each peaked at 31.3 GB of 47 GB. ``make handoff`` was not run again:
+the layouts are those of 1.0.
+
+What stays open
+---------------
+
+* Every item listed under 1.0 below stands, except the release bars, which now pass.
+* Which of revision B's mutants survive varies from run to run (27 of 30 caught in every run so far, against a bar
+  of 26): likely equivalence proofs that end within signoff's time in one run and not in another; not confirmed.
+
+Release 1.0
+===========
 
 Release 1.0 holds two steppings of the Semarang-EEU in IHP SG13G2 at a 117.5 MHz pixel clock: revision A, the full
 layout, and revision B, its metal-only respin on revision A's spare cells. The figures below come from release run
 r15 (``runs/r15_release.rst``), made in a fresh clone from an empty build folder.
 
 Delivered
-=========
+---------
 
 * The specification (``doc/plan.rst``), ports and registers (``doc/interface.rst``) and integration notes
   (``doc/integration.rst``), each with revision B's changes.
@@ -22,12 +77,12 @@ Delivered
   helper resolved.
 
 What was run
-============
+------------
 
 ======================================= ================================================================================
 command                                 result in r15
 ======================================= ================================================================================
-``make final`` (revision A)             70 minutes from synthesis to GDS; every database identical to r14's
+``make final`` (revision A)             70 minutes from synthesis to GDS; every database but the global-route one identical to r14's (see 1.0.1)
 ``signoff run signoff/eeu.toml``        SIGNOFF PASS, 30 checks: setup +0.202 ns, hold +0.062 ns, DRC 0 markers, LVS
                                         clean, 49.25 mW, IR drop 0.0665%
 ``make revision-b``                     step 1: 14 spare cells, step 2: 25; 0 router violations, 0 antenna nets; no
@@ -48,7 +103,7 @@ B sign-off runs with ``--record``, on the same databases: SIGNOFF PASS for ``eeu
 30 checks each, DRC with 0 markers, figures as above. ``runs/signoff.csv`` holds the rows of all three.
 
 What stays open
-===============
+---------------
 
 * Clock skew is 0.582 ns against the 0.6 ns limit, 0.018 ns of margin where 0.05 ns was wanted. The tree is balanced
   once on estimated wires; a change of revision A's logic would need the balance checked again.

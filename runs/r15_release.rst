@@ -72,3 +72,11 @@ Memory
 Three sign-off runs at 5 threads each used up to 47 GB of the machine's 47 GB; two runs of an earlier clone that
 ran beside them at the same time were stopped by the kernel for memory, and a swap file was added for the rest of
 the run. ``SIGNOFF_SIDE_JOBS`` now defaults to 3.
+
+Correction (from r16)
+=====================
+
+r15's global-route database (``5_1_grt.odb``, SHA-1 e9717266...) is not identical to r14's (eb12d0cc..., from r14's
+flow table), though its DEF and its route guides equal those of r16's, which is identical to r14's; the detailed
+route that reads it is identical in r14, r15 and r16. The row of r15 in ``runs/runs.csv`` said "every database";
+it now names the exception (``runs/r16_release.rst``).

@@ -14,5 +14,6 @@ r12,a3576c5,detailed route (stopped),8.51,n/a,n/a,n/a,0,not run,not counted,not 
 r13,4e00582,GDS and full sign-off,8.51,+0.181 (signoff),0.00,+0.054 (signoff fast),0,0 markers (kit deck); router checker pass,832583 (final),40130 (final),no routed-layout ECO; balance on Metal5 at 0.16 fF/um; 30% electrical margin at global route; own clock 2.712 ns / 0.538 ns; SIGNOFF FAIL on 9 slew pins 1.2% over and 8 unbuffered scan_in ports and on the faults check (own spare check knew only the old cluster)
 r14,258ea5e,GDS and full sign-off,8.51,+0.202 (signoff),0.00,+0.063 (signoff fast),0,0 markers,833013 (final),40121 (final),scan_in buffers; 40% electrical margin at global route; own clock 2.716 ns / 0.582 ns; SIGNOFF PASS for eeu (30 checks); own checks pass
 b01,f143940 (scripts) on r14,revision B step 2 GDS and sign-off without DRC,8.51,+0.075 (signoff),0.00,+0.062 (signoff fast),0,not run; router checker 6 Metal2 spacing faults,same as r14,same as r14,metal-only ECO on spares: 14 and 25 spare cells; equiv rtl frozen pass; base-layer XOR clean; scan shift pass; clock 2.717 ns / 0.582 ns
-r15,c884933 (flow) and aa48d15 (B scripts and sign-off),clean-checkout build to GDS and full sign-off of A and both B steps,8.51,+0.202 (signoff),0.00,+0.062 (signoff fast),0,0 markers,833013 (final),40121 (final),release run: every database identical to r14's; SIGNOFF PASS for eeu (30 checks); own checks 18 of 18 pass; B steps 30 checks passed each with record failed (no row in runs/signoff.csv)
+r15,c884933 (flow) and aa48d15 (B scripts and sign-off),clean-checkout build to GDS and full sign-off of A and both B steps,8.51,+0.202 (signoff),0.00,+0.062 (signoff fast),0,0 markers,833013 (final),40121 (final),release run: every database identical to r14's but the global-route one (same DEF and guides; see r16); SIGNOFF PASS for eeu (30 checks); own checks 18 of 18 pass; B steps 30 checks passed each with record failed (no row in runs/signoff.csv)
 b02,aa48d15 on r15,revision B steps 1 and 2 to GDS and full sign-off,8.51,+0.075 (signoff step 2),0.00,+0.062 (signoff fast),0,0 markers both steps; router checker pass,same as r15,same as r15,held wiring copies the router's patches; SIGNOFF PASS for eeu_b-step1 and eeu_b-step2 with --record (30 checks each); 14 and 25 spare cells; 0 router violations; base-layer XOR clean; the 6 Metal2 spacing faults of b01 gone
+r16,1524844,make release from a clean checkout: GDS of A and both B steps and signoff --release of all three,8.51,+0.202 (signoff),0.00,+0.062 (signoff fast),0,0 markers (main rules; release leaves out the extra rules),833013 (final),40121 (final),release 1.0.1 run: SIGNOFF PASS with --release for eeu and eeu_b-step1/step2 (31 checks each; scan_lockup_removed planted and caught; B mutants 27/30 and control 20/20 and coverage 100% from own bench); own checks pass; 21 of 21 steps in 2 h 18 min; databases identical to r15 but 5_1_grt (equal to r14); memory peak 31.3 GB at 3 threads a run

@@ -9,8 +9,31 @@ respin on the spare cells, which suppresses trapping into thin black lines and f
 
 ![Routed layout of revision B, step 2, release run r15](runs/images/b02_final.png)
 
-The picture is the flow's own view of the routing of revision B (release run r15). Revision A
-(`runs/images/r14_final.png`, the same layout as r15's) differs from it in a few routed nets only.
+The picture is the flow's own view of the routing of revision B (release run r15; release run r16 rebuilt the same
+database). Revision A (`runs/images/r14_final.png`, the same layout as r15's and r16's) differs from it in a few
+routed nets only.
+
+## Release 1.0.1
+
+Release 1.0.1 is declared at the commit that adds this section (tag `v1.0.1`): both revisions pass signoff's
+release bars. Release run r16 (`runs/r16_release.rst`) ran `make release` once, at commit 1524844, in a fresh clone
+with an empty build folder: revision A to GDS, revision B's two ECO steps, `signoff run --release` on `eeu`,
+`eeu_b-step1` and `eeu_b-step2`, and every own check on both revisions. It ended with `sign-off steps: 21 passed,
+0 failed, 0 not run` in 2 hours 18 minutes:
+
+* SIGNOFF PASS with `--release` for all three, 31 checks each, nothing open (`signoff/pending` is empty).
+* The release-only fault `scan_lockup_removed` was planted by signoff and caught by the scan shift check.
+* Revision B's mutants (27 of 30, control 20 of 20) and coverage (100% of lines and branches) reached their bars
+  from the runs in B's own design file, without its extra bench. No bench change was needed.
+* The record check compared every figure of each run with its row in `runs/signoff.csv`: 19 of 19 equal, each.
+* DRC at the release ran the kit's main rules only, as signoff does at a release of over 10,000 cells: 590 rules,
+  0 markers on all three. The main and the extra rules (862) gave 0 markers on all three in r15.
+* No layout changed. Every database of revision A and both B steps' final databases are identical to r15's,
+  except A's global-route database, which equals r14's and gives the same DEF and route guides as r15's.
+  `runs/release_sha1.txt` holds their SHA-1, and `make check-release-sha1` compares a rebuild with them.
+
+The release commit differs from r16's commit only in the records, the SHA-1 list and its check, and the Makefile's
+comments on memory and DRC time. The release notes are in `doc/release_notes.rst`.
 
 ## Release 1.0
 
@@ -26,18 +49,19 @@ runs `--record` and each side-by-side run 3 threads instead of 5.
 
 ## Targets and results
 
-Figures are sign-off's unless the source says otherwise, from release run r15 (commit aa48d15). Revision A's
-databases in r15 are identical to r14's (commit 258ea5e), so r14's records hold for it.
+Figures are sign-off's unless the source says otherwise, from release run r16 (commit 1524844), which ran
+`make release`: signoff with `--release` on all three runs. Its databases are identical to r15's (global route
+aside, above), and r15's to r14's (commit 258ea5e), so the records of r14 and r15 hold for it.
 
-| target | limit | revision A, r15 | revision B, r15 (step 2; step 1 where it differs) | source |
+| target | limit | revision A, r16 | revision B, r16 (step 2; step 1 where it differs) | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, each step | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 31 checks, each step | sign-off |
 | pixel clock at slow, 1.08 V, 125 C, with OCV and 0.25 ns uncertainty | 8.51 ns | met, +0.202 ns worst setup (`func`) | met, +0.075 ns (step 1: +0.202 ns) | sign-off |
 | hold at slow and fast, every mode | 0 ns or more | met, +0.062 ns worst (fast) | met, +0.062 ns | sign-off |
 | scan shift and capture at 25 MHz | 40 ns | met, +3.84 ns setup | met, +3.83 ns | sign-off |
 | throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | 1.9991 | sign-off bench |
 | latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, asserted in every bench run | 10 and 12 | sign-off bench, own check |
-| mutants caught / coverage | 85% (70% control) / 90% lines and branches | 90% (100% control) / 100% | 90% (100% control) / 100% | sign-off |
+| mutants caught / coverage | 85% (70% control) / 90% lines and branches | 90% (100% control) / 100% | 90% (100% control) / 100%, by B's own bench alone | sign-off |
 | utilization at placement start, outline | 50%, 5:3 (1.66 to 1.673) | 50.0%, 3202.56 x 1924.02 um, aspect 1.6645 | frozen, unchanged | sign-off |
 | cells | about 32,000 placed with spares | 32,801 as placement ends (spares included), 40,121 final | 40,121: no cell added, moved or removed | own count (`make cell-classes`, r14), sign-off frozen |
 | spare gates a change | at most 30 | | 14 (trap suppression), 25 (early start) | own count |
@@ -47,7 +71,7 @@ databases in r15 are identical to r14's (commit 258ea5e), so r14's records hold 
 | slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | sign-off |
 | antennas | ratio 200 at most | 0 nets over | 0 nets over | sign-off |
 | routing | no router violation | pass | pass | sign-off |
-| DRC / LVS | clean | 0 markers / clean (SRAMs as the kit's black boxes) | 0 markers / clean, both steps | sign-off |
+| DRC / LVS | clean | 0 markers with the kit's main rules (r16, release); 0 with the main and extra rules (r15) / clean (SRAMs as the kit's black boxes) | the same, both steps | sign-off |
 | static IR drop | 3% per rail | 0.0665% (0.80 mV) | 0.0665% | sign-off |
 | power on the workload | | 49.25 mW | 49.26 mW | sign-off |
 | spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area (r14), 124.7 um worst | same cells, 124.7 um | own check |
@@ -67,8 +91,7 @@ the hand-off views of both revisions.
 
 Open items in `signoff/pending`: none.
 
-Not run: signoff's release bar (`signoff run --release`), which needs a whole run of its own and plants the one
-fault kept for releases (scan chains without their lockup latch); there was no room for a fourth 90-minute run.
+Signoff's release bars (`make release`) pass on both revisions (r16).
 
 Not in `signoff/pending`, since no check fails on them, but short of what we aimed for:
 
@@ -80,10 +103,14 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
   need (+0.062 ns found); they were not recovered.
 * Revision A keeps `line_start_flag` and `line_full_flag` only in its RTL; the flow removes them as unloaded, so the
   B stepping rebuilds them from spare flops (25 spare cells for change 2 instead of about 10).
-* Three sign-off runs side by side need most of the machine's 47 GB at 5 threads each (`runs/r15_release.rst`);
-  the default of 3 threads each was not measured.
+* Three sign-off runs side by side at 3 threads each peaked at 31.3 GB of the machine's 47 GB in `make release`
+  (r16); at 5 threads each, `make signoff` used up to 47 GB (r15). The Makefile keeps 3.
+* Which of revision B's mutants survive varies from run to run: step 2 caught 27 of 30 in each of its runs (the bar
+  is 26), with survivors 4, 21 and 30 in r15's first run and in r16, and 21, 30 and 32 in r15's repeat. signoff counts a mutant whose equivalence
+  proof is still undecided after about a minute as a survivor, the likely cause on a loaded machine; this was not
+  confirmed.
 
-Later work and weaknesses are listed in the run records, the newest first: `runs/r15_release.rst`,
+Later work and weaknesses are listed in the run records, the newest first: `runs/r16_release.rst`, `runs/r15_release.rst`,
 `runs/b02_held_patches.rst`, `runs/r14_full_signoff.rst`, `runs/b01_metal_eco.rst`, `runs/r11_routed_eco.rst`.
 
 ## B stepping
@@ -121,7 +148,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make test` | the landing checks: signoff lock, design, bench, mutants and coverage, the bench's latency and throughput figures, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
 | `make final` | the flow to GDS into `build/flow` |
 | `make signoff` | `make final`; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record` and `signoff run signoff/eeu_b.toml --record` for each B step, side by side (`SIGNOFF_SIDE_JOBS` threads each); then the own checks: scan shift and capture, four-state simulation, clock insertion and skew, floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, and scan shift, clock tree, spares and TopMetal2 on revision B. It fails unless every verdict is SIGNOFF PASS and every check passes. It took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run) |
-| `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv` |
+| `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 18 minutes from an empty build folder in r16 (63 minutes to revision A's GDS, 48 for the three sign-off runs at 3 threads each, 7 for the own checks) |
+| `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the SHA-1 of release 1.0.1's in `runs/release_sha1.txt`; `make check-release-sha1-case` sees it fail on one wrong hash |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/a` and `build/handoff/b`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
 | `make revision-b` | revision B's two ECO steps on revision A's final database, to GDS, with the spare count and the base-layer XOR |
