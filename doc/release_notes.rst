@@ -44,8 +44,9 @@ own checks, both revisions                all 14 passed, with the figures of 1.0
 ``make check-release-sha1``               on r16's build: 16 of 16 equal; its failing case (one wrong hash) fails
 ========================================= ==============================================================================
 
-Memory: the three sign-off runs at 3 threads each peaked at 31.3 GB of 47 GB. ``make handoff`` was not run again:
-the layouts are those of 1.0.
+Memory: the three sign-off runs at 3 threads each peaked at 31.3 GB of 47 GB. ``make handoff``, run afterwards on
+r16's databases, built the views of both revisions with every read-back check passing; revision A's LEF and
+Liberty models are identical to 1.0's.
 
 What stays open
 ---------------

@@ -162,5 +162,8 @@ measured, and on ``make signoff`` it would leave too little of the 47 GB.
 What this run did not do
 ========================
 
-* ``make handoff`` was not run: r16 changes no layout, and the views are built from the same databases as r15's.
+* ``make handoff`` is not part of ``make release``. It was run afterwards in the same clone, brought to commit
+  1725ea8 (which adds only the SHA-1 list and its check), on r16's databases: 11 minutes, both revisions' views,
+  every read-back check passed (each mode's SDC, the three models), the two LEF abstracts identical to each other,
+  and revision A's LEF and its slow, typical and fast Liberty models identical byte for byte to r15's.
 * The sign-off runs were not recorded (``--record``), by design: their record check compared each run with its row.

@@ -31,6 +31,8 @@ with an empty build folder: revision A to GDS, revision B's two ECO steps, `sign
 * No layout changed. Every database of revision A and both B steps' final databases are identical to r15's,
   except A's global-route database, which equals r14's and gives the same DEF and route guides as r15's.
   `runs/release_sha1.txt` holds their SHA-1, and `make check-release-sha1` compares a rebuild with them.
+* `make handoff`, run afterwards on r16's databases, built both revisions' views with every read-back check
+  passing; revision A's LEF and Liberty models are identical to release 1.0's.
 
 The release commit differs from r16's commit only in the records, the SHA-1 list and its check, and the Makefile's
 comments on memory and DRC time. The release notes are in `doc/release_notes.rst`.
