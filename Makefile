@@ -270,3 +270,6 @@ include flow/handoff.mk
 # REVISION B
 include eco/revision_b.mk
 include eco/metal.mk
+
+# SPEED GRADE
+include flow/grade.mk
