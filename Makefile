@@ -246,23 +246,45 @@ bench-figures-cases:
 	done
 
 # RELEASED DATABASES
-# The SHA-1 of each database of the release run (runs/release_sha1.txt, written by scripts/release_sha1.sh):
-# a rebuild is compared with it. The failing case changes one hash of the list to zeros.
+# runs/release_sha1.txt holds the SHA-1 of each database of the release run (written by
+# scripts/release_sha1.sh): that of its layout, which is its DEF with the route guides at global route,
+# and that of the database itself, except at global route. A rebuild is compared with it after make
+# release, in RELEASE_BUILD (this build folder unless given), which is only read. The failing cases: one
+# wrong hash in the list, one cell moved in a copy of the final database, and one route guide moved in a
+# copy of the global-route database, each copy compared with its database's line.
 RELEASE_SHA1 ?= runs/release_sha1.txt
+RELEASE_BUILD ?= build
+RELEASE_SHA1_JOBS ?= 4
+RELEASE_SHA1_FAULTS = layout_moved_cell:6_final route_guide_moved:5_1_grt
 
 .PHONY: check-release-sha1 check-release-sha1-case
 
 check-release-sha1:
-	bash scripts/release_sha1.sh check $(RELEASE_SHA1)
+	JOBS=$(RELEASE_SHA1_JOBS) bash scripts/release_sha1.sh check $(RELEASE_SHA1) $(RELEASE_BUILD)
 
 check-release-sha1-case:
 	@mkdir -p build/cases
 	awk '!done && /^[0-9a-f]+ / { $$1 = "0000000000000000000000000000000000000000"; done = 1 } { print }' \
 	  $(RELEASE_SHA1) > build/cases/release_sha1_one_wrong.txt
-	@if bash scripts/release_sha1.sh check build/cases/release_sha1_one_wrong.txt > build/cases/release_sha1_one_wrong.log; then \
+	@if JOBS=$(RELEASE_SHA1_JOBS) bash scripts/release_sha1.sh check build/cases/release_sha1_one_wrong.txt \
+	  $(RELEASE_BUILD) > build/cases/release_sha1_one_wrong.log; then \
 	  cat build/cases/release_sha1_one_wrong.log; echo "a wrong hash passed, a failure was expected"; exit 1; fi
 	@grep -F "RELEASE SHA-1 FAIL: 1 of" build/cases/release_sha1_one_wrong.log
 	@echo "a wrong hash fails as expected"
+	@for case in $(RELEASE_SHA1_FAULTS); do \
+	  fault=$${case%%:*}; database=flow/results/ihp-sg13g2/eeu/base/$${case#*:}.odb; \
+	  copy=build/cases/release_sha1_$$fault; \
+	  rm -rf $$copy; mkdir -p $$(dirname $$copy/$$database); \
+	  cp $(RELEASE_BUILD)/$$database $$copy/$$database || exit 1; \
+	  ODB=$$copy/$$database openroad -no_init -no_splash -exit tests/faults/$$fault.tcl > $$copy.fault.log 2>&1 \
+	    || { cat $$copy.fault.log; echo "$$fault could not be planted"; exit 1; }; \
+	  tail -n 1 $$copy.fault.log; \
+	  grep -F " build/$$database" $(RELEASE_SHA1) > $$copy.txt; \
+	  if bash scripts/release_sha1.sh check $$copy.txt $$copy > $$copy.log; then \
+	    cat $$copy.log; echo "$$fault passed, a failure was expected"; exit 1; fi; \
+	  grep -F "DIFFERS  build/$$database: layout" $$copy.log || { cat $$copy.log; exit 1; }; \
+	  echo "$$fault fails as expected"; \
+	done
 
 # HAND-OFF
 include flow/handoff.mk
