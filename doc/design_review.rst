@@ -61,3 +61,38 @@ assertion or layout run that covers each fix; runs are named as in the testbench
      lanes' decisions.                                             each feeding only its lane's decision through one
                                                                    gate.
 ===  ==================================================  ========  ==================================================  ============================================
+
+Review of the speed-grade plan
+==============================
+
+The plan for the 125 MHz grade ``eeu_g125`` (revision B's function at an 8.0 ns pixel clock, in revision A's outline
+and pins) was reviewed against the requirements and the released records, looking for failures against the budgets
+and limits. The plan was fixed for each case before the bench was held fixed for the grade.
+
+===  ==================================================  ========  ==================================================  ============================================
+#    failing case                                        severity  fix                                                 covered by
+===  ==================================================  ========  ==================================================  ============================================
+16   At 8.0 ns the testbench's ``clk_pix`` rises at      serious   ``clk_reg`` drifts against ``clk_pix`` in the       ``make bench-sweep`` (every run of A's and
+     4 + 8n ns and ``clk_reg`` falls at 13.7 + 20k ns,             bench as it may in the chip, and every wait for a   both B steps' benches at 8.51, 8.25, 8.0,
+     so the wait for a clock phase never ends and the              clock phase ends within a bounded number of         7.75 and 7.5 ns); the grade's function run
+     framing, reset and early-start tests stop at the              cycles or fails.
+     watchdog.
+17   Pixel port budgets scaled to 3.2 and 4.0 ns with    serious   The grade keeps 3.4 ns at the pixel input and       the grade's limits; sign-off port timing
+     the period would take time that the halftoner's               4.25 ns at the pixel output.                        (with the grade's layout)
+     output path and the wire across the die do not
+     give back.
+18   The own clock check read the flow's nominal         serious   Insertion delay and skew are measured with the      ``check-clock-tree`` at the slow and fast
+     extraction, while sign-off extracts the slow corner           parasitics as sign-off has them at each corner. A   corners, on A's and B's final layouts
+     with 12% more capacitance, so a skew 0.018 ns under           released figure over a limit is listed as a miss
+     the cap could be over it.                                     of the released layout, which does not change.
+19   Four sign-off runs side by side with IHP's extra    serious   At most three sign-off runs at once.                memory samples of the release run
+     DRC rules would need about 52 GB of the 47 GB.
+20   Mutants are caught 27 of 30 against a bar of 26,    serious   The survivors get better tests, or an argument      mutant runs of A, both B steps and the grade,
+     and the survivors change from run to run, so two              that they are equivalent, before the bench is       each made twice
+     more undecided proofs would block a release.                  held fixed.
+===  ==================================================  ========  ==================================================  ============================================
+
+Two smaller faults were fixed as well. The release comparison held the raw SHA-1 of the global-route database,
+which changed between two builds of the same layout, so it now compares what fixes each stage's layout. A draft of
+the grade's plan gave the spare rule backwards; the plan now states it as the requirements do: no logic cell is more
+than 150 um from a spare cluster.

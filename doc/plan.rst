@@ -411,3 +411,32 @@ In terms of revision A's registers, for lane ``l`` and receiving plane ``p``, th
 beat that arrived while a line was open, so the two together mark an early line start one edge after the beat.
 ``early_start`` is a ``clk_pix`` register cleared by ``rst_pix_n``. The ``REVISION`` code changes only which tie
 cell drives each bit.
+
+Speed grade eeu_g125
+====================
+
+A second grade runs the pixel clock at 125 MHz (8.0 ns) for a faster printer. It is a new layout on all layers of
+revision B's function: the RTL with both patches of ``eco/``, the same register map, ``REVISION`` 0x0002 and the
+same latency in cycles. It keeps revision A's outline (3202.56 x 1924.02 um) and every pin's name, layer, shape and
+place, so that the chip places it where the 117.5 MHz grade sits. Its limits are those of revision A with these
+differences:
+
+=============================== ======================= =========================
+item                            117.5 MHz grade         125 MHz grade
+=============================== ======================= =========================
+``clk_pix`` period              8.51 ns                 8.0 ns
+longest crossing bound          8.5 ns                  8.0 ns
+pixel input delay               3.4 ns                  3.4 ns
+pixel output delay              4.25 ns                 4.25 ns
+register port, each way         9 ns                    9 ns
+scan shift and capture          40 ns                   40 ns
+=============================== ======================= =========================
+
+The pixel port budgets stay in nanoseconds, because the halftoner's output path and the wire to the video interface
+do not shrink with our period. Insertion delay (3.0 ns) and skew (0.6 ns), both at the slow corner with the slow
+corner's parasitics, the spare cells (about 3.5% of cell area, and no logic cell more than 150 um from a spare
+cluster) and static IR drop (3%) are as for revision A.
+
+The grade's design file is made by ``make g125-sources`` from B step 2's sources, with ``clk_pix`` at 8.0 ns, and
+its configuration is ``signoff/eeu_g125.toml``. The testbench runs at every pixel period from 7.5 to 8.51 ns
+(``make bench-sweep``), and it is held fixed, with the model and both patches, while the grade is closed.
