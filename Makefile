@@ -178,19 +178,39 @@ cell-classes:
 	  grep -E '^(database|[0-9]_[a-z_]+\.odb)' $$log; \
 	done | tee $(FLOW_DIR)/cell_classes.rpt
 
+# The clock tree is timed on the flow's extraction scaled to each corner as sign-off scales it. The
+# limits bind at the slow corner, where a released figure over its limit is listed in CLOCK_PENDING
+# as CLOCK_ROW-insertion or CLOCK_ROW-skew. The fast corner gives its figures only.
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_CORNERS ?= slow fast
+CLOCK_PENDING ?= signoff/pending
+CLOCK_ROW ?= clock-tree
+
+.PHONY: check-clock-tree-case
 
 check-clock-tree:
-	ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) CORNER=$$corner PENDING=$(CLOCK_PENDING) ROW=$(CLOCK_ROW) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
+	done; exit $$status
+
+# The released layout without its rows in the pending list must fail.
+check-clock-tree-case:
+	@mkdir -p build/cases
+	grep -Ev '^$(CLOCK_ROW)-(insertion|skew)\s' $(CLOCK_PENDING) > build/cases/pending_without_clock_rows || true
+	@if output=$$($(MAKE) --no-print-directory check-clock-tree CLOCK_CORNERS=slow \
+	  CLOCK_PENDING=build/cases/pending_without_clock_rows 2>&1); then \
+	  echo "$$output"; echo "the check passed without its rows in the pending list"; exit 1; fi; \
+	  echo "$$output"; grep -q '^CLOCK TREE FAIL skew' <<< "$$output" || { echo "no 'CLOCK TREE FAIL skew' line"; exit 1; }; \
+	  echo "fails as expected without the rows"
 
 # SIGN-OFF
 # The flow is brought up to date first. The full signoff run and every own check then run whatever
 # the others give, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-floorplan check-spares check-topmetal2 bench-figures cell-classes \
+SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-clock-tree-case check-floorplan check-spares check-topmetal2 bench-figures cell-classes \
 	check-eco-cells-case check-base-layers-case scan-shift-b check-clock-tree-b check-spares-b check-topmetal2-b
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 

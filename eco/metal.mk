@@ -118,7 +118,8 @@ scan-shift-b: $(B_RESULTS)/step2/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$< SCAN_WORK=$(REVISION_B_DIR)/scan_shift
 
 check-clock-tree-b: $(B_RESULTS)/step2/6_final.odb
-	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$< CLOCK_SPEF=$(B_RESULTS)/step2/6_final.spef
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$< CLOCK_SPEF=$(B_RESULTS)/step2/6_final.spef \
+	  CLOCK_ROW=clock-tree-b
 
 check-spares-b: $(B_RESULTS)/step2/6_final.odb
 	$(MAKE) --no-print-directory check-spares SPARES_ODB=$< SPARES_REPORT=$(REVISION_B_DIR)/spares.rpt
