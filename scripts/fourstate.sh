@@ -9,6 +9,9 @@ out=build/fourstate
 mkdir -p "$out"
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+periods=$(python3 -c 'import json; clocks = {c["port"]: c["period_ns"] for c in json.load(open("design.json"))["clocks"]}
+print("+period_ns=%s +reg_period_ns=%s" % (clocks["clk_pix"], clocks["clk_reg"]))') \
+    || { echo "FOURSTATE FAIL no clk_pix or clk_reg period in design.json"; exit 1; }
 for file in $files tb/eeu_fourstate_tb.v; do
     [ -f "$file" ] || { echo "FOURSTATE FAIL missing $file"; exit 1; }
 done
@@ -31,7 +34,7 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s eeu_fourstate_tb \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/iverilog.log" 2>&1 \
     || { cat "$out/iverilog.log"; echo "FOURSTATE FAIL compile"; exit 1; }
 
-vvp -n "$out/sim" > "$out/sim.log" 2>&1 || true
+vvp -n "$out/sim" $periods > "$out/sim.log" 2>&1 || true
 cat "$out/sim.log"
 if grep -q "FOURSTATE FAIL" "$out/sim.log" || ! grep -q "^FOURSTATE PASS" "$out/sim.log"; then
     exit 1
