@@ -120,13 +120,30 @@ clean:
 # The landing checks: signoff's lock, design, bench, mutant and coverage checks, the four-state
 # check, the flow through global placement, signoff --early on the placed database and the
 # floorplan check.
-.PHONY: test bench fourstate early check-trap-enables
+.PHONY: test bench bench-sweep fourstate early check-trap-enables
 
 bench:
 	signoff run signoff/eeu.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 fourstate:
 	bash scripts/fourstate.sh
+
+# Every run of revision A's bench and of both B steps' benches, with the run that B's sign-off adds as an
+# extra bench, at each pixel period of the range that the speed grades need. Every design runs whatever
+# another gives, and the target fails at the end if any run failed or did not run.
+BENCH_PERIODS ?= 8.51 8.25 8.0 7.75 7.5
+BENCH_SWEEP_DIR ?= build/bench_sweep
+
+bench-sweep:
+	$(MAKE) --no-print-directory revision-b-sources
+	python3 scripts/clock_phase_bound.py
+	@failed=""; \
+	for design in a:design.json b1:$(REVISION_B_DIR)/step1/design.json b2:$(REVISION_B_DIR)/step2/design.json; do \
+	  extra=(); [ $${design%%:*} = a ] || extra=("$(REVISION_B_MOVED_RUN)"); \
+	  PERIODS="$(BENCH_PERIODS)" WORK=$(BENCH_SWEEP_DIR)/$${design%%:*} NUM_CORES=$(NUM_CORES) \
+	    bash scripts/bench_sweep.sh $${design#*:} "$${extra[@]}" || failed="$$failed $${design%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench sweep failed for:$$failed"; exit 1; fi
 
 early: place
 	signoff run signoff/eeu.toml --early $(RESULTS)/3_3_place_gp.odb
