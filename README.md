@@ -148,6 +148,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make test` | the landing checks: signoff lock, design, bench, mutants and coverage, the bench's latency and throughput figures, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
+| `make bench-sweep` | every run of revision A's bench and of both B steps' benches, with the B steps' extra run, at clk_pix 8.51, 8.25, 8.0, 7.75 and 7.5 ns (`BENCH_PERIODS`), built with Verilator as signoff builds the bench; first `scripts/clock_phase_bound.py` checks that the bench's clock-phase wait ends at every pixel period from 7.5 to 8.51 ns. 190 runs take about 2.5 minutes at 6 threads, and CI runs them after the landing checks. When bench edits move the context of the patches in `eco/`, `scripts/refresh_eco_patches.sh` writes them again |
 | `make final` | the flow to GDS into `build/flow` |
 | `make signoff` | `make final`; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record` and `signoff run signoff/eeu_b.toml --record` for each B step, side by side (`SIGNOFF_SIDE_JOBS` threads each); then the own checks: scan shift and capture, four-state simulation, clock insertion and skew, floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, and scan shift, clock tree, spares and TopMetal2 on revision B. It fails unless every verdict is SIGNOFF PASS and every check passes. It took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run) |
 | `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 18 minutes from an empty build folder in r16 (63 minutes to revision A's GDS, 48 for the three sign-off runs at 3 threads each, 7 for the own checks) |
