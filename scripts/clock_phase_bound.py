@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Falling clk_reg edges that the bench's wait_clock_phase needs at most, at every pixel period of a range.
-
-The bench's clocks are exact to the picosecond, so the phase of a falling clk_reg edge after the last rising
-clk_pix edge is a whole number of picoseconds. Edge k after the start has the phase start + k * reg_period
-(mod pix_period). The wait ends at the first edge whose phase lies in the window, so from every start it ends
-within K + 1 edges once the window shifted back by 0..K clk_reg periods covers every phase.
-"""
 import argparse
 import bisect
 import sys
@@ -31,6 +24,10 @@ def reg_period(pix_period):
     return REG_PERIOD
 
 
+# Delays are whole picoseconds, so every phase of a falling clk_reg edge after the last rising clk_pix edge
+# is one too, and edge k after the start has the phase start + k * period (mod pix_period). The wait ends
+# within K + 1 edges from every start once the window, shifted back by 0 to K clk_reg periods, covers every
+# phase.
 def edges_needed(pix_period, period):
     width = WINDOW[1] - WINDOW[0]
     starts = []
