@@ -245,6 +245,14 @@ bench-figures-cases:
 	  echo "$$log fails as expected: $${case#*:}"; \
 	done
 
+# MUTANT PROOFS
+# Mutants that survive the bench and change no port, each proved equivalent by a miter of tests/formal,
+# with one changed module per miter that must fail.
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 scripts/mutant_proofs.py $(PROOF_CASES)
+
 # RELEASED DATABASES
 # The SHA-1 of each database of the release run (runs/release_sha1.txt, written by scripts/release_sha1.sh):
 # a rebuild is compared with it. The failing case changes one hash of the list to zeros.
