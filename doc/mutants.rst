@@ -1,0 +1,107 @@
+===================
+Equivalent mutants
+===================
+
+signoff draws 30 mutants over the whole RTL and 20 in control logic, and replaces a mutant only when its own proof
+shows that no output can change. Four mutants that it has drawn survive the whole bench in some runs and are
+undecided by its proof. We read each one in the RTL and found that none changes any port in any cycle, so no test
+can catch them. ``make mutant-proofs`` proves each with a miter of the changed module beside the unchanged one:
+mutants 21 and 30 up to the outputs of their unit, mutants 4 and 32 up to the window outputs, from which the step to
+the ports is argued below.
+
+======  ==================================================  =========================  ====================
+mutant  change                                              seen as survivor           proof case
+======  ==================================================  =========================  ====================
+4       ``u_window_k.win`` is never reset                   r15, r16, both revisions   ``window_never_reset``
+21      test enable inverted at the clock gate of overlap   r15, r16, both revisions   ``slot3_test_inverted``
+        slot 3 of ``u_window_y``
+30      ``!enable`` stuck at 1 in ``accept_start ||         r15, r16, both revisions   ``user_enable_high``
+        !enable`` of the TUSER case in ``eeu_input``
+32      bit 0 of ``u_window_m.row_overlap_data`` stuck      r15, revision B step 2     ``overlap_bit0_stuck``
+        at 0
+======  ==================================================  =========================  ====================
+
+Mutant 32 is drawn only in runs where signoff proves mutant 4 equivalent, because it is the next mutant of the draw.
+
+Mutant 30: TUSER beat while the port is not ready
+=================================================
+
+In the TUSER case of the input unit, an open line is completed with fill beats when the beat starts a line early
+(``accept_start``) or when ``ENABLE`` is 0. The mutant completes the line whenever a TUSER beat is offered, also
+when ``s_axis_tready`` is low and ``ENABLE`` is 1. That combination never occurs while a line is open.
+``s_axis_tready`` is registered from ``enable_next`` and the next state, and ``ENABLE`` is registered from the
+same ``enable_next``, so every edge that leaves the unit in ``STATE_LINE`` sets ``s_axis_tready`` equal to
+``ENABLE``. Reset leaves the unit in ``STATE_IDLE``. In ``STATE_LINE`` a low ``s_axis_tready`` therefore means
+that ``ENABLE`` is 0, and both versions take the same branch.
+
+Mutant 21: slot 3 loaded on every edge
+======================================
+
+The overlap slot registers hold the two left and two right overlap beats of the line being received, and the row
+shift copies them to row 1 at the first border beat. The mutant sets the scan enable of slot 3's clock gate, so that
+slot 3 of plane Y takes the input register's byte on every edge instead of only when its own beat is in the input
+register. Slot 3 is the second right overlap beat, which is always the line's last beat, also when the line is
+completed with fill beats. The input unit goes from that beat to the first border beat without a gap, so the row
+shift copies slot 3 on the edge after the one at which both versions load the same beat. No stall or bubble
+separates them, since the border beats are inserted by the block itself. In a line without right overlap the
+mutant copies the last own beat into slot 3 instead of keeping the old value, but that row's right overlap is
+then never read, because the rows are read as white past their own columns.
+
+Mutant 4: window register without reset
+=======================================
+
+The window register shifts in a whole new column pair on every beat, in all five rows, so three beats replace all
+of it. After a reset the first output comes from line 2, more than 48 beats later, and the classifier, tone and
+transport stages take new values on every valid beat. A window value from before the reset therefore never reaches
+a valid output beat, and ``m_vid_data`` is 0 in every other cycle.
+
+Mutant 32: overlap bit of column -4
+===================================
+
+Bit 0 of ``row_overlap_data`` is the lowest level bit of lane 0 in slot 0 of row 1, which is column -4 of the line
+above (the first left overlap beat), and the row shift passes it on to rows 2 to 4. Column -4 is read only by
+the line start beat of a line with left overlap. It enters the 5x5 windows of columns -6 to -2, whose tags are
+never used: the tone of output column 0 reads the tag of column -1, and the trap unit reads columns -1 to 1 of
+each plane.
+
+Proofs
+======
+
+``scripts/mutant_proofs.py`` writes the changed module as a copy under ``build/formal``, puts it beside the
+unchanged module in a miter of ``tests/formal``, and proves with SymbiYosys that the miter's assertions hold in
+every cycle, from a reset at the start and with resets at any later time. ``CONTROL`` and ``LINE_LENGTH`` are
+written at any time from free inputs as the register unit writes them, and line buffer data are free inputs in
+every cycle. The kit cells that the RTL instantiates have behavioural models in ``tests/formal/kit_cells.sv``.
+
+========================  =================  ===================================================  =========
+case                      miter              proved                                               method
+========================  =================  ===================================================  =========
+``user_enable_high``      ``input_miter``    every output of the input unit agrees                PDR
+``slot3_test_inverted``   ``slot_miter``     every window output agrees                           induction
+``window_never_reset``    ``reset_miter``    the windows agree from the third load after a        induction
+                                             reset, and no window is real before the seventh
+``overlap_bit0_stuck``    ``overlap_miter``  the windows differ only in bit 0 of rows 1 to 4,     induction
+                                             in the lane 0 column that the start beat of a line
+                                             with left overlap brought in
+========================  =================  ===================================================  =========
+
+PDR (``abc pdr``) finds its own invariant and keeps each clock gate's latch (``multiclock on``). It proves mutant 30
+in about 2 minutes. For the window mutants PDR ran for 20 minutes without an answer, so their miters state the
+invariants that the arguments above use (line length in range, the last beat's slot, the row shift in the second
+border cycle, the loads since reset, the column that came from slot 0), and k-induction over 4 cycles proves them
+with every invariant in seconds. Induction reads each clock gate as an enable on ``clk``, which the latch cell
+gives when the clock is the gate's own. Mutant 21's proof covers the whole block, since the window is its only
+change. For mutants 4 and 32 the step from the window to the ports is the argument above: a valid output beat
+reads the tags and trap windows of windows in which its own beat or a later one is the newest, which are equal
+from the third load on. Column -4 reaches only the tags of columns -6 to -2 and the trap window of columns -5 to
+-2, and output column 0 reads neither: its tone reads the tags of columns -1 to 2, and its trap window holds
+columns -1 to 2.
+
+Each miter is seen to fail on a change that does show: ``!enable`` stuck at 0 in the same place as mutant 30
+(``user_enable_low``), slot 2's test enable inverted (``slot2_test_inverted``), the window without reset in the
+slot miter, which compares whole windows (``window_never_reset_at_window``), ``win_real`` stuck at 1
+(``window_real_high``), and the overlap bit of column -3 stuck at 0 (``overlap_bit4_stuck``, which needs a whole
+line and takes about 7 minutes).
+
+The input, window, plane and package files that the proofs read are the same in revision B's two steps, apart from
+step 2's new ``REVISION_B`` constant, so the proofs hold for both revisions.
