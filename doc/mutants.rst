@@ -44,15 +44,15 @@ register. Slot 3 is the second right overlap beat, which is always the line's la
 completed with fill beats. The input unit goes from that beat to the first border beat without a gap, so the row
 shift copies slot 3 on the edge after the one at which both versions load the same beat. No stall or bubble
 separates them, since the border beats are inserted by the block itself. In a line without right overlap the
-mutant copies the last own beat into slot 3 instead of keeping the old value, but that row's right overlap is
-then never read, because the rows are read as white past their own columns.
+mutant copies the last own beat into slot 3 instead of keeping the old value, but that row's right overlap slots
+are then never read, because they are read only for a row whose own line had right overlap.
 
 Mutant 4: window register without reset
 =======================================
 
 The window register shifts in a whole new column pair on every beat, in all five rows, so three beats replace all
 of it. After a reset the first output comes from line 2, more than 48 beats later, and the classifier, tone and
-transport stages take new values on every valid beat. A window value from before the reset therefore never reaches
+transport stages take new values at least on every valid beat. A window value from before the reset therefore never reaches
 a valid output beat, and ``m_vid_data`` is 0 in every other cycle.
 
 Mutant 32: overlap bit of column -4
@@ -60,9 +60,9 @@ Mutant 32: overlap bit of column -4
 
 Bit 0 of ``row_overlap_data`` is the lowest level bit of lane 0 in slot 0 of row 1, which is column -4 of the line
 above (the first left overlap beat), and the row shift passes it on to rows 2 to 4. Column -4 is read only by
-the line start beat of a line with left overlap. It enters the 5x5 windows of columns -6 to -2, whose tags are
-never used: the tone of output column 0 reads the tag of column -1, and the trap unit reads columns -1 to 1 of
-each plane.
+the line start beat of a line with left overlap. It enters the 5x5 windows of columns -6 to -2, whose tags reach
+no valid output: the tone of output column 0 reads the tag of column -1 as its left neighbour, and the trap unit
+reads columns -1 to 2 for output columns 0 and 1.
 
 Proofs
 ======

@@ -107,14 +107,14 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
   B stepping rebuilds them from spare flops (25 spare cells for change 2 instead of about 10).
 * Three sign-off runs side by side at 3 threads each peaked at 31.3 GB of the machine's 47 GB in `make release`
   (r16); at 5 threads each, `make signoff` used up to 47 GB (r15). The Makefile keeps 3.
-* Which of revision B's mutants survive varies from run to run: step 2 caught 27 of 30 in each of its runs (the bar
-  is 26), with survivors 4, 21 and 30 in r15's first run and in r16, and 21, 30 and 32 in r15's repeat. None of
-  the four changes a port, so no test can catch them: `make mutant-proofs` proves 21 and 30 at the outputs of
-  their unit and 4 and 32 at the window's, and `doc/mutants.rst` gives the rest of the argument. signoff's own
-  proofs of them end within seconds, not at a time-out: 4 and 32 stop at their frame limit, and 21 and 30 get a
-  counterexample on signoff's reduced proof model, which cuts out latches and cell instances. Mutant 4 was
-  proved once, in r15's repeat, by another proof command, and 32 was then drawn in its place. One run of
-  revision A with `patience = 4` gave the same survivors and the same proof logs.
+* Which of revision B's mutants survive varies from run to run: step 2 caught 27 of 30 in each of its runs (the bar is
+  26), with survivors 4, 21 and 30 in r15's first run and in r16, and 21, 30 and 32 in r15's repeat. None of the four
+  changes a port, so no test can catch them: `make mutant-proofs` proves 21 and 30 at the outputs of their unit and 4
+  and 32 at the window's, and the note Equivalent mutants gives the rest of the argument. signoff's own proofs of them
+  end within seconds, not at a time-out: 4 and 32 stop at their frame limit, and 21 and 30 get a counterexample on
+  signoff's reduced proof model, which cuts out latches and cell instances. Mutant 4 was proved once, in r15's repeat,
+  by another proof command, and 32 was then drawn in its place. One run of revision A with `patience = 4` gave the
+  same survivors and the same proof logs.
 
 Later work and weaknesses are listed in the run records, the newest first: `runs/r16_release.rst`, `runs/r15_release.rst`,
 `runs/b02_held_patches.rst`, `runs/r14_full_signoff.rst`, `runs/b01_metal_eco.rst`, `runs/r11_routed_eco.rst`.
@@ -157,7 +157,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 18 minutes from an empty build folder in r16 (63 minutes to revision A's GDS, 48 for the three sign-off runs at 3 threads each, 7 for the own checks) |
 | `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the SHA-1 of release 1.0.1's in `runs/release_sha1.txt`; `make check-release-sha1-case` sees it fail on one wrong hash |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/a` and `build/handoff/b`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
-| `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys (`doc/mutants.rst`); about 10 minutes on one thread |
+| `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys, as the note Equivalent mutants describes; about 10 minutes on one thread |
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
 | `make revision-b` | revision B's two ECO steps on revision A's final database, to GDS, with the spare count and the base-layer XOR |
 | `make cell-classes` | cells and area by class at placement, after the tree and final |
