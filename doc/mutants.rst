@@ -6,8 +6,8 @@ signoff draws 30 mutants over the whole RTL and 20 in control logic, and replace
 shows that no output can change. Four mutants that it has drawn survive the whole bench in some runs and are
 undecided by its proof. We read each one in the RTL and found that none changes any port in any cycle, so no test
 can catch them. ``make mutant-proofs`` proves each with a miter of the changed module beside the unchanged one:
-mutants 21 and 30 up to the outputs of their unit, mutant 4 up to the outputs of its plane and mutant 32 up to the
-window outputs. The step from there to the ports is argued below.
+mutants 21 and 30 up to the outputs of their unit, and mutants 4 and 32 up to the outputs of their plane, from which
+the step to the ports is argued below.
 
 ======  ==================================================  =========================  ====================
 mutant  change                                              seen as survivor           proof case
@@ -50,10 +50,10 @@ are then never read, because they are read only for a row whose own line had rig
 Mutant 4: window register without reset
 =======================================
 
-The window register shifts in a whole new column pair on every beat, in all five rows, so three beats replace all
-of it. After a reset the first output comes from line 2, more than 48 beats later, and the classifier, tone and
-transport stages take new values at least on every valid beat. A window value from before the reset therefore never reaches
-a valid output beat, and ``m_vid_data`` is 0 in every other cycle.
+The window register shifts in a whole new column pair on every beat, in all five rows, so three beats replace all of
+it. After a reset the first output comes from line 2, more than 48 beats later, and the classifier, tone and
+transport stages take new values at least on every valid beat. A window value from before the reset therefore never
+reaches a valid output beat, and ``m_vid_data`` is 0 in every other cycle.
 
 Mutant 32: overlap bit of column -4
 ===================================
@@ -73,36 +73,34 @@ every cycle, from a reset at the start and with resets at any later time. ``CONT
 written at any time from free inputs as the register unit writes them, and line buffer data are free inputs in
 every cycle. The kit cells that the RTL instantiates have behavioural models in ``tests/formal/kit_cells.sv``.
 
-========================  =====================  =================================================  =========
-case                      miter                  proved                                             method
-========================  =====================  =================================================  =========
-``user_enable_high``      ``input_miter``        every output of the input unit agrees              PDR
-``slot3_test_inverted``   ``slot_miter``         every window output agrees                         induction
-``window_never_reset``    ``plane_reset_miter``  the planes agree on valid and on every output in   induction
-                                                 a valid cycle
-``overlap_bit0_stuck``    ``overlap_miter``      the windows differ only in bit 0 of rows 1 to 4,   induction
-                                                 in the lane 0 column that the start beat of a
-                                                 line with left overlap brought in
-========================  =====================  =================================================  =========
+========================  =======================  ===============================================  =========
+case                      miter                    proved                                           method
+========================  =======================  ===============================================  =========
+``user_enable_high``      ``input_miter``          every output of the input unit agrees            PDR
+``slot3_test_inverted``   ``slot_miter``           every window output agrees                       induction
+``window_never_reset``    ``plane_reset_miter``    the planes agree on valid and on every output    induction
+                                                   in a valid cycle
+``overlap_bit0_stuck``    ``plane_overlap_miter``  the planes agree on valid and on every output    induction
+                                                   in a valid cycle
+========================  =======================  ===============================================  =========
 
 PDR (``abc pdr``) finds its own invariant and keeps each clock gate's latch (``multiclock on``). It proves mutant 30
 in about 2 minutes. For the window mutants PDR ran for 20 minutes without an answer, so their miters state the
-invariants that the arguments above use (line length in range, the last beat's slot, the row shift in the second
-border cycle, the window loads since reset and their count through the classifier and the tone unit, the column
-that came from slot 0), and k-induction over 4 cycles proves each miter with all its invariants in seconds. Induction reads each clock gate as an enable on ``clk``, which the latch cell
-gives when the clock is the gate's own. Mutant 21's proof covers the whole block, since the window is its only
-change. The trap unit and the output register are outside the plane miter of mutant 4: they take their inputs on
-every edge without enables, and the output register sends 0 when its input is not valid, so planes that agree on
-valid and on every valid beat give the same ports. For mutant 32 the step from the window to the ports is the
-argument above: column -4 reaches only the tags of columns -6 to -2 and the trap window of columns -5 to -2, and
-output column 0 reads neither, because its tone reads the tags of columns -1 to 2 and its trap window holds
-columns -1 to 2.
+invariants that the arguments above use, and k-induction over 4 cycles proves each miter with all its invariants in
+seconds. The invariants state the line length in range, the last beat's slot and the row shift in the second border
+cycle (mutant 21), the window loads since reset and their count through the classifier and the tone unit (mutant 4),
+and the window columns that hold column -4, followed through the plane with each load, together with the border
+beats that come before a line start (mutant 32). Induction reads each clock gate as an enable on ``clk``, which the
+latch cell gives when the clock is the gate's own. Mutant 21's proof covers the whole block, since the window is its
+only change. The trap unit and the output register are outside the plane miters of mutants 4 and 32: they take their
+inputs on every edge without enables, and the output register sends 0 when its input is not valid, so planes that
+agree on valid and on every valid beat give the same ports.
 
 Each miter is seen to fail on a change that does show: ``!enable`` stuck at 0 in the same place as mutant 30
 (``user_enable_low``), slot 2's test enable inverted (``slot2_test_inverted``), the window without reset in the
 slot miter, which compares whole windows (``window_never_reset_at_window``), ``win_real`` stuck at 1
 (``window_real_high``), and the overlap bit of column -3 stuck at 0 (``overlap_bit4_stuck``, which needs a whole
-line and takes about 7 minutes).
+line and takes several minutes).
 
 The input, window, plane and package files that the proofs read are the same in revision B's two steps, apart from
 step 2's new ``REVISION_B`` constant, so the proofs hold for both revisions.

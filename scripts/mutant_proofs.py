@@ -120,12 +120,12 @@ CASES = {
     "user_enable_high": ("eeu_input", user_case_enable_stuck(1), "input_miter", "PASS", PDR),
     "slot3_test_inverted": ("eeu_window", slot_gate_test_inverted(3), "slot_miter", "PASS", INDUCTION),
     "window_never_reset": ("eeu_window", window_never_reset, "plane_reset_miter", "PASS", INDUCTION),
-    "overlap_bit0_stuck": ("eeu_window", overlap_bit_stuck(0), "overlap_miter", "PASS", INDUCTION),
+    "overlap_bit0_stuck": ("eeu_window", overlap_bit_stuck(0), "plane_overlap_miter", "PASS", INDUCTION),
     "user_enable_low": ("eeu_input", user_case_enable_stuck(0), "input_miter", "FAIL", PDR),
     "slot2_test_inverted": ("eeu_window", slot_gate_test_inverted(2), "slot_miter", "FAIL", SEARCH),
     "window_never_reset_at_window": ("eeu_window", window_never_reset, "slot_miter", "FAIL", SEARCH),
     "window_real_high": ("eeu_window", window_real_stuck_high, "plane_reset_miter", "FAIL", SEARCH),
-    "overlap_bit4_stuck": ("eeu_window", overlap_bit_stuck(4), "overlap_miter", "FAIL", DEEP_SEARCH),
+    "overlap_bit4_stuck": ("eeu_window", overlap_bit_stuck(4), "plane_overlap_miter", "FAIL", DEEP_SEARCH),
 }
 
 RTL_SOURCES = ["eeu_pkg.sv", "eeu_clock_gate.sv", "eeu_delay.sv", "eeu_classify.sv", "eeu_tone.sv", "eeu_plane.sv",

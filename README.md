@@ -109,8 +109,8 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
   (r16); at 5 threads each, `make signoff` used up to 47 GB (r15). The Makefile keeps 3.
 * Which of revision B's mutants survive varies from run to run: step 2 caught 27 of 30 in each of its runs (the bar is
   26), with survivors 4, 21 and 30 in r15's first run and in r16, and 21, 30 and 32 in r15's repeat. None of the four
-  changes a port, so no test can catch them: `make mutant-proofs` proves 21 and 30 at the outputs of their unit, 4
-  at its plane's and 32 at the window's, and the note Equivalent mutants gives the rest of the argument. signoff's own proofs of them
+  changes a port, so no test can catch them: `make mutant-proofs` proves 21 and 30 at the outputs of their unit and 4
+  and 32 at their plane's, and the note Equivalent mutants gives the step to the ports. signoff's own proofs of them
   end within seconds, not at a time-out: 4 and 32 stop at their frame limit, and 21 and 30 get a counterexample on
   signoff's reduced proof model, which cuts out latches and cell instances. Mutant 4 was proved once, in r15's repeat,
   by another proof command, and 32 was then drawn in its place. One run of revision A with `patience = 4` gave the
