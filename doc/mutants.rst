@@ -100,7 +100,7 @@ Each miter is seen to fail on a change that does show: ``!enable`` stuck at 0 in
 (``user_enable_low``), slot 2's test enable inverted (``slot2_test_inverted``), the window without reset in the
 slot miter, which compares whole windows (``window_never_reset_at_window``), ``win_real`` stuck at 1
 (``window_real_high``), and the overlap bit of column -3 stuck at 0 (``overlap_bit4_stuck``, which needs a whole
-line and takes several minutes).
+line and takes about 15 minutes).
 
 The input, window, plane and package files that the proofs read are the same in revision B's two steps, apart from
 step 2's new ``REVISION_B`` constant, so the proofs hold for both revisions.
