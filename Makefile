@@ -246,8 +246,8 @@ bench-figures-cases:
 	done
 
 # MUTANT PROOFS
-# Mutants that survive the bench and change no port, each proved equivalent by a miter of tests/formal,
-# with one changed module per miter that must fail.
+# Mutants that survive the bench and change no port, each proved equivalent by a miter of tests/formal, and
+# for each miter a change that does show, which must fail.
 .PHONY: mutant-proofs
 
 mutant-proofs:
