@@ -282,6 +282,14 @@ bench-figures-cases:
 	  echo "$$log fails as expected: $${case#*:}"; \
 	done
 
+# MUTANT PROOFS
+# Mutants that survive the bench and change no port, each proved equivalent by a miter of tests/formal, and
+# for each miter a change that does show, which must fail.
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 scripts/mutant_proofs.py $(PROOF_CASES)
+
 # RELEASED DATABASES
 # runs/release_sha1.txt holds the SHA-1 of each database of the release run (written by
 # scripts/release_sha1.sh): that of its layout, which is its DEF with the route guides at global route,

@@ -1,0 +1,106 @@
+===================
+Equivalent mutants
+===================
+
+signoff draws 30 mutants over the whole RTL and 20 in control logic, and replaces a mutant only when its own proof
+shows that no output can change. Four mutants that it has drawn survive the whole bench in some runs and are
+undecided by its proof. We read each one in the RTL and found that none changes any port in any cycle, so no test
+can catch them. ``make mutant-proofs`` proves each with a miter of the changed module beside the unchanged one:
+mutants 21 and 30 up to the outputs of their unit, and mutants 4 and 32 up to the outputs of their plane, from which
+the step to the ports is argued below.
+
+======  ==================================================  =========================  ====================
+mutant  change                                              seen as survivor           proof case
+======  ==================================================  =========================  ====================
+4       ``u_window_k.win`` is never reset                   r15, r16, both revisions   ``window_never_reset``
+21      test enable inverted at the clock gate of overlap   r15, r16, both revisions   ``slot3_test_inverted``
+        slot 3 of ``u_window_y``
+30      ``!enable`` stuck at 1 in ``accept_start ||         r15, r16, both revisions   ``user_enable_high``
+        !enable`` of the TUSER case in ``eeu_input``
+32      bit 0 of ``u_window_m.row_overlap_data`` stuck      r15, revision B step 2     ``overlap_bit0_stuck``
+        at 0
+======  ==================================================  =========================  ====================
+
+Mutant 32 is drawn only in runs where signoff proves mutant 4 equivalent, because it is the next mutant of the draw.
+
+Mutant 30: TUSER beat while the port is not ready
+=================================================
+
+In the TUSER case of the input unit, an open line is completed with fill beats when the beat starts a line early
+(``accept_start``) or when ``ENABLE`` is 0. The mutant completes the line whenever a TUSER beat is offered, also
+when ``s_axis_tready`` is low and ``ENABLE`` is 1. That combination never occurs while a line is open.
+``s_axis_tready`` is registered from ``enable_next`` and the next state, and ``ENABLE`` is registered from the
+same ``enable_next``, so every edge that leaves the unit in ``STATE_LINE`` sets ``s_axis_tready`` equal to
+``ENABLE``. Reset leaves the unit in ``STATE_IDLE``. In ``STATE_LINE`` a low ``s_axis_tready`` therefore means
+that ``ENABLE`` is 0, and both versions take the same branch.
+
+Mutant 21: slot 3 loaded on every edge
+======================================
+
+The overlap slot registers hold the two left and two right overlap beats of the line being received, and the row
+shift copies them to row 1 at the first border beat. The mutant sets the scan enable of slot 3's clock gate, so that
+slot 3 of plane Y takes the input register's byte on every edge instead of only when its own beat is in the input
+register. Slot 3 is the second right overlap beat, which is always the line's last beat, also when the line is
+completed with fill beats. The input unit goes from that beat to the first border beat without a gap, so the row
+shift copies slot 3 on the edge after the one at which both versions load the same beat. No stall or bubble
+separates them, since the border beats are inserted by the block itself. In a line without right overlap the
+mutant copies the last own beat into slot 3 instead of keeping the old value, but that row's right overlap slots
+are then never read, because they are read only for a row whose own line had right overlap.
+
+Mutant 4: window register without reset
+=======================================
+
+The window register shifts in a whole new column pair on every beat, in all five rows, so three beats replace all of
+it. After a reset the first output comes from line 2, more than 48 beats later, and the classifier, tone and
+transport stages take new values at least on every valid beat. A window value from before the reset therefore never
+reaches a valid output beat, and ``m_vid_data`` is 0 in every other cycle.
+
+Mutant 32: overlap bit of column -4
+===================================
+
+Bit 0 of ``row_overlap_data`` is the lowest level bit of lane 0 in slot 0 of row 1, which is column -4 of the line
+above (the first left overlap beat), and the row shift passes it on to rows 2 to 4. Column -4 is read only by
+the line start beat of a line with left overlap. It enters the 5x5 windows of columns -6 to -2, whose tags reach
+no valid output: the tone of output column 0 reads the tag of column -1 as its left neighbour, and the trap unit
+reads columns -1 to 2 for output columns 0 and 1.
+
+Proofs
+======
+
+``scripts/mutant_proofs.py`` writes the changed module as a copy under ``build/formal``, puts it beside the
+unchanged module in a miter of ``tests/formal``, and proves with SymbiYosys that the miter's assertions hold in
+every cycle, from a reset at the start and with resets at any later time. ``CONTROL`` and ``LINE_LENGTH`` are
+written at any time from free inputs as the register unit writes them, and line buffer data are free inputs in
+every cycle. The kit cells that the RTL instantiates have behavioural models in ``tests/formal/kit_cells.sv``.
+
+========================  =======================  ===============================================  =========
+case                      miter                    proved                                           method
+========================  =======================  ===============================================  =========
+``user_enable_high``      ``input_miter``          every output of the input unit agrees            PDR
+``slot3_test_inverted``   ``slot_miter``           every window output agrees                       induction
+``window_never_reset``    ``plane_reset_miter``    the planes agree on valid and on every output    induction
+                                                   in a valid cycle
+``overlap_bit0_stuck``    ``plane_overlap_miter``  the planes agree on valid and on every output    induction
+                                                   in a valid cycle
+========================  =======================  ===============================================  =========
+
+PDR (``abc pdr``) finds its own invariant and keeps each clock gate's latch (``multiclock on``). It proves mutant 30
+in about 2 minutes. For the window mutants PDR ran for 20 minutes without an answer, so their miters state the
+invariants that the arguments above use, and k-induction over 4 cycles proves each miter with all its invariants in
+seconds. The invariants state the line length in range, the last beat's slot and the row shift in the second border
+cycle (mutant 21), the window loads since reset and their count through the classifier and the tone unit (mutant 4),
+and the window columns that hold column -4, followed through the plane with each load, together with the border
+beats that come before a line start (mutant 32). Induction reads each clock gate as an enable on ``clk``, which the
+latch cell gives when the clock is the gate's own. Mutant 21's proof covers the whole block, since the window is its
+only change. The trap unit and the output register are outside the plane miters of mutants 4 and 32: they take their
+inputs on every edge without enables, and the output register sends 0 when its input is not valid, so planes that
+agree on valid and on every valid beat give the same ports.
+
+Each miter is seen to fail on a change that does show: ``!enable`` stuck at 0 in the same place as mutant 30
+(``user_enable_low``), slot 2's test enable inverted (``slot2_test_inverted``), the window without reset in the
+slot miter, which compares whole windows (``window_never_reset_at_window``), ``win_real`` stuck at 1
+(``window_real_high``), and the overlap bit of column -3 stuck at 0 (``overlap_bit4_stuck``, which needs a whole
+line and takes about 15 minutes).
+
+The input, window, plane and package files that the proofs read are the same in revision B's two steps, apart from
+step 2's new ``REVISION_B`` constant, so the proofs hold for both revisions.
