@@ -5,6 +5,8 @@
 # Targets joined by '+' run side by side, each with SIDE_JOBS threads for its sign-off run and its
 # output in build/signoff/<target>.out, shown once all of them have ended. They start SIDE_STAGGER
 # seconds apart. The summary gives each side-by-side run's verdict line.
+# A target that passes while printing a line 'NAME OPEN ...' (a miss listed in signoff/pending as a row of the
+# project's own) is counted as open, not as passed.
 # With MEMORY_LOG set, the machine's used memory (MB, from free) is written there once a minute,
 # with the UTC time, for as long as the targets run.
 set -uo pipefail
@@ -13,10 +15,14 @@ cd "$(dirname "$0")/.."
 results=()
 failures=0
 skipped=0
+opened=0
 count=0
 record() {
     count=$((count + 1))
-    if [ "$1" -eq 0 ]; then
+    if [ "$1" -eq 0 ] && [ -n "${3:-}" ]; then
+        results+=("open     $2: $3")
+        opened=$((opened + 1))
+    elif [ "$1" -eq 0 ]; then
         results+=("pass     $2")
     else
         results+=("FAIL     $2")
@@ -70,9 +76,11 @@ for item in "$@"; do
         done
     else
         echo "=== $item"
-        make --no-print-directory "$item"
-        status=$?
-        record "$status" "$item"
+        mkdir -p build/signoff
+        make --no-print-directory "$item" 2>&1 | tee "build/signoff/$item.step.log"
+        status=${PIPESTATUS[0]}
+        listed=$(grep -E '^[A-Z][A-Z0-9 -]* OPEN .' "build/signoff/$item.step.log" | head -n 3 | paste -sd ';' -)
+        record "$status" "$item" "$listed"
         if [ "$status" -ne 0 ] && [ "$needed" -eq 1 ]; then
             stopped=$item
         fi
@@ -89,5 +97,6 @@ fi
 echo
 echo "=== sign-off steps"
 printf '%s\n' "${results[@]}"
-echo "sign-off steps: $((count - failures - skipped)) passed, $failures failed, $skipped not run"
+echo "sign-off steps: $((count - failures - skipped - opened)) passed, $opened open (listed in signoff/pending)," \
+  "$failures failed, $skipped not run"
 [ "$failures" -eq 0 ] && [ "$skipped" -eq 0 ]
