@@ -43,10 +43,12 @@ Clocks
 ======
 
 * ``clk_pix`` is the pixel clock, 117.5 MHz (8.51 ns), from the chip's clock generator at the block's southwest
-  corner. Inside the block a root buffer beside the pin drives a trunk to the die centre. Insertion delay is at most
-  3.0 ns and skew at most 0.6 ns at the slow corner over every sink, macro clock pins included (own check on the
-  final layout of release run r15: 2.716 ns latest, 0.582 ns skew over 7,361 sinks in revision A, 2.717 ns and
-  0.582 ns in revision B).
+  corner. Inside the block a root buffer beside the pin drives a trunk to the die centre. The specification allows
+  3.0 ns of insertion delay and 0.6 ns of skew at the slow corner over every sink, macro clock pins included. With
+  the slow corner's parasitics as sign-off extracts them, the released layouts give 2.795 ns latest and 0.611 ns of
+  skew over 7,361 sinks in revision A (2.796 ns and 0.611 ns in revision B), so skew misses its limit by 0.011 ns
+  (own check on release run r16's layouts). At the fast corner they give 1.351 ns and 0.376 ns. The chip's clock
+  budget should take the 0.611 ns.
 * ``clk_reg`` is the register bus clock, 50 MHz, asynchronous to ``clk_pix``. Only the register port's interface
   flops run on it, on a small tree beside the port.
 * In scan shift both clocks run at 25 MHz from the tester. In capture, pulse one clock per pattern, never both,

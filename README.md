@@ -69,7 +69,8 @@ aside, above), and r15's to r14's (commit 258ea5e), so the records of r14 and r1
 | spare gates a change | at most 30 | | 14 (trap suppression), 25 (early start) | own count |
 | base layers against revision A | no difference | | none on 10 layers, both steps | own XOR |
 | equivalence to the RTL | proved | pass | pass, each step against its own patches | sign-off |
-| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.716 ns / 0.582 ns over 7,361 sinks | 2.717 ns / 0.582 ns | own check (flow extraction) |
+| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.795 ns / **0.611 ns, over the limit** (listed miss), over 7,361 sinks | 2.796 ns / **0.611 ns, over** (step 1: 2.795 ns / 0.611 ns) | own check, sign-off's slow parasitics (r16's layouts) |
+| clock insertion / skew at fast | | 1.351 ns / 0.376 ns | 1.351 ns / 0.376 ns | own check, sign-off's fast parasitics |
 | slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | sign-off |
 | antennas | ratio 200 at most | 0 nets over | 0 nets over | sign-off |
 | routing | no router violation | pass | pass | sign-off |
@@ -91,14 +92,21 @@ timing in every mode and corner, antennas, routing, DRC, LVS, power and IR drop 
 two changes as patches with their bench, the metal-only ECO of each on the spares, and the sign-off of both steps;
 the hand-off views of both revisions.
 
-Open items in `signoff/pending`: none.
+Open items in `signoff/pending`, both rows of the project's own, which signoff does not read:
+
+* `clock-tree-skew`: `clk_pix` skew over every sink at the slow corner is 0.611 ns on revision A, over the 0.6 ns
+  limit. Until this release it was measured on the flow's nominal extraction (0.582 ns); sign-off extracts the slow
+  corner with 1.12 times that capacitance, and the check now reads the parasitics as sign-off has them. The released
+  layout is kept. The earliest sink is a spare flop (2.184 ns); without the 190 spare flops on `clk_pix` the skew
+  would be 0.569 ns.
+* `clock-tree-b-skew`: the same figure on revision B step 2 (0.611 ns), and on step 1, which the check does not read.
+
+The clock check passes these figures as open, not as met, and fails on any figure over the listed one.
 
 Signoff's release bars (`make release`) pass on both revisions (r16).
 
 Not in `signoff/pending`, since no check fails on them, but short of what we aimed for:
 
-* Skew is 0.582 ns, inside the 0.6 ns limit but 0.018 ns from it, where we wanted 0.05 ns. The balance is made
-  once on estimated clock wires, and its error sets the margin (r13: 0.538 ns).
 * Revision B's setup margin is +0.075 ns against revision A's +0.202 ns: step 2 loads the input unit's state bits,
   which feed the line-buffer address copies, A's binding paths.
 * The hold and delay cells (60,474 um2) keep part of the tree stage's 0.15 ns hold margin that sign-off does not
@@ -154,9 +162,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make test` | the landing checks: signoff lock, design, bench, mutants and coverage, the bench's latency and throughput figures, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
 | `make bench-sweep` | every run of revision A's bench and of both B steps' benches, with the B steps' extra run, at clk_pix 8.51, 8.25, 8.0, 7.75 and 7.5 ns (`BENCH_PERIODS`), built with Verilator as signoff builds the bench; first `scripts/clock_phase_bound.py` checks that the bench's clock-phase wait ends at every pixel period from 7.5 to 8.51 ns. 190 runs take about 2.5 minutes at 6 threads, and CI runs them after the landing checks. When bench edits move the context of the patches in `eco/`, `scripts/refresh_eco_patches.sh` writes them again |
 | `make final` | the flow to GDS into `build/flow` |
-| `make signoff` | `make final`; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record` and `signoff run signoff/eeu_b.toml --record` for each B step, side by side (`SIGNOFF_SIDE_JOBS` threads each); then the own checks: scan shift and capture, four-state simulation, clock insertion and skew, floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, and scan shift, clock tree, spares and TopMetal2 on revision B. It fails unless every verdict is SIGNOFF PASS and every check passes. It took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run) |
+| `make signoff` | `make final`; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record` and `signoff run signoff/eeu_b.toml --record` for each B step, side by side (`SIGNOFF_SIDE_JOBS` threads each); then the own checks: scan shift and capture, four-state simulation, clock insertion and skew (with its failing case of a missing row), floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, and scan shift, clock tree, spares and TopMetal2 on revision B. It fails unless every verdict is SIGNOFF PASS and every check passes; a check that passes with a miss listed in `signoff/pending` is counted as open in its summary. It took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run) |
 | `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 18 minutes from an empty build folder in r16 (63 minutes to revision A's GDS, 48 for the three sign-off runs at 3 threads each, 7 for the own checks) |
-| `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the SHA-1 of release 1.0.1's in `runs/release_sha1.txt`; `make check-release-sha1-case` sees it fail on one wrong hash |
+| `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the released ones in `runs/release_sha1.txt`: the layout of each (the DEF that openroad writes, with the route guides at global route) and the database itself except at global route; `make check-release-sha1-case` sees it fail on one wrong hash, one moved cell and one moved route guide |
+| `make check-clock-tree` | `clk_pix` insertion delay and skew over every sink, SRAM clock pins included, with the flow's extraction scaled as sign-off scales it: limits at the slow corner, figures at the fast one. A figure over a limit fails unless `signoff/pending` lists it (then it is open), and a worse one fails; `make check-clock-tree-case` sees it fail without the row |
+| `make g125-sources`, `make g125-bench` | the 125 MHz grade's design file from B step 2's sources with `clk_pix` at 8.0 ns, and its function checks (`signoff run signoff/eeu_g125.toml --only lock,design,bench,coverage,mutants`) |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/a` and `build/handoff/b`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
 | `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys, as the note Equivalent mutants describes; about 20 minutes on one thread, most of it in the failing case of mutant 32's miter |
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
