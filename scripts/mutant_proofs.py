@@ -18,7 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RTL = os.path.join(ROOT, os.environ.get("PROOF_RTL", "rtl"))
 WORK = os.path.join(ROOT, os.environ.get("PROOF_WORK", "build/formal"))
 MINUTES = int(os.environ.get("PROOF_MINUTES", "30"))
-GATED = ["eeu_input", "eeu_window"]
+GATED = ["eeu_input", "eeu_window", "eeu_lbuf_port"]
 
 GATE = re.compile(r"eeu_clock_gate \w+ \(\s*\.clk\s*\(clk\),\s*\.enable\s*\((.*)\),\s*\n"
                   r"\s*\.test_enable\s*\((.*)\),\s*\n\s*\.gated_clk\s*\((\w+)\)\s*\);")
@@ -45,6 +45,38 @@ def gates_as_enables(text):
         if f"posedge {clock}" in text:
             raise SystemExit(f"PROOF FAIL {clock} drives more than one register block")
     return text
+
+
+def macro_as_input(text):
+    """The line buffer port with the macro's A_DOUT as an input, so that both ports of a miter read one."""
+    text = replace(text, [
+        ("  output logic [BYTE_BITS-1:0]       read_byte\n);",
+         "  output logic [BYTE_BITS-1:0]       read_byte,\n  input  logic [SRAM_BITS-1:0]       macro_data\n);"),
+        ("  logic [SRAM_BITS-1:0] macro_data;\n", ""),
+    ])
+    macro = re.compile(r"  eeu_sram u_sram \(.*?\n  \);\n", re.DOTALL)
+    if len(macro.findall(text)) != 1:
+        raise SystemExit("PROOF FAIL the macro instance of the line buffer port is not found once")
+    return macro.sub("", text)
+
+
+# Cuts made in both the unchanged and the changed copy of a module
+CUTS = {"eeu_lbuf_port": macro_as_input}
+
+
+def retimed_never_reset(text):
+    return replace(text, [
+        ("always_ff @(posedge clk or negedge rst_n) begin\n"
+         "    if (!rst_n) begin\n"
+         "      retimed_word <= '0;\n"
+         "    end else begin\n"
+         "      retimed_word <= macro_data;\n"
+         "    end\n",
+         "always_ff @(posedge clk) begin\n"
+         "    begin\n"
+         "      retimed_word <= macro_data;\n"
+         "    end\n"),
+    ])
 
 
 def window_never_reset(text):
@@ -121,15 +153,19 @@ CASES = {
     "slot3_test_inverted": ("eeu_window", slot_gate_test_inverted(3), "slot_miter", "PASS", INDUCTION),
     "window_never_reset": ("eeu_window", window_never_reset, "plane_reset_miter", "PASS", INDUCTION),
     "overlap_bit0_stuck": ("eeu_window", overlap_bit_stuck(0), "plane_overlap_miter", "PASS", INDUCTION),
+    "retimed_never_reset": ("eeu_lbuf_port", retimed_never_reset, "lbuf_port_miter", "PASS", PDR),
     "user_enable_low": ("eeu_input", user_case_enable_stuck(0), "input_miter", "FAIL", PDR),
     "slot2_test_inverted": ("eeu_window", slot_gate_test_inverted(2), "slot_miter", "FAIL", SEARCH),
     "window_never_reset_at_window": ("eeu_window", window_never_reset, "slot_miter", "FAIL", SEARCH),
     "window_real_high": ("eeu_window", window_real_stuck_high, "plane_reset_miter", "FAIL", SEARCH),
     "overlap_bit4_stuck": ("eeu_window", overlap_bit_stuck(4), "plane_overlap_miter", "FAIL", DEEP_SEARCH),
+    "retimed_never_reset_in_scan": ("eeu_lbuf_port", retimed_never_reset, "lbuf_port_scan_miter", "FAIL", PDR),
 }
 
 RTL_SOURCES = ["eeu_pkg.sv", "eeu_clock_gate.sv", "eeu_delay.sv", "eeu_classify.sv", "eeu_tone.sv", "eeu_plane.sv",
                "eeu_input.sv", "eeu_window.sv"]
+PORT_SOURCES = ["eeu_pkg.sv", "eeu_clock_gate.sv", "eeu_lbuf_ctrl.sv", "eeu_lbuf_port.sv"]
+MITERS = {"lbuf_port_scan_miter": "lbuf_port_miter"}     # miters defined in another miter's file
 
 
 def run(name):
@@ -142,20 +178,31 @@ def run(name):
         text = source.read()
     mutated = change(text)
     mutated = replace(mutated, [(f"module {module}\n", f"module {module}_mutant\n")])
+    if module in CUTS:
+        mutated = CUTS[module](mutated)
     if gates == "enable":
         mutated = gates_as_enables(mutated)
     with open(os.path.join(folder, module + "_mutant.sv"), "w") as target:
         target.write(mutated)
 
-    files = [os.path.join(RTL, file_name) for file_name in RTL_SOURCES]
-    if gates == "enable":
-        for gated in GATED:
-            with open(os.path.join(RTL, gated + ".sv")) as source:
-                text = gates_as_enables(source.read())
-            with open(os.path.join(folder, gated + ".sv"), "w") as target:
-                target.write(text)
-            files[RTL_SOURCES.index(gated + ".sv")] = os.path.join(folder, gated + ".sv")
-    files += [os.path.join(ROOT, "tests", "formal", name) for name in ("kit_cells.sv", "control.sv", miter + ".sv")]
+    sources = PORT_SOURCES if MITERS.get(miter, miter) == "lbuf_port_miter" else RTL_SOURCES
+    files = [os.path.join(RTL, file_name) for file_name in sources]
+    for file_name in sources:
+        copied = file_name[:-len(".sv")]
+        gated = gates == "enable" and copied in GATED
+        if not gated and copied not in CUTS:
+            continue
+        with open(os.path.join(RTL, file_name)) as source:
+            text = source.read()
+        if copied in CUTS:
+            text = CUTS[copied](text)
+        if gated:
+            text = gates_as_enables(text)
+        with open(os.path.join(folder, file_name), "w") as target:
+            target.write(text)
+        files[sources.index(file_name)] = os.path.join(folder, file_name)
+    files += [os.path.join(ROOT, "tests", "formal", name)
+              for name in ("kit_cells.sv", "control.sv", MITERS.get(miter, miter) + ".sv")]
     files.append(os.path.join(folder, module + "_mutant.sv"))
     names = " ".join(os.path.basename(path) for path in files)
     with open(os.path.join(folder, "proof.sby"), "w") as sby:
