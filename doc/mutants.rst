@@ -3,16 +3,17 @@ Equivalent mutants
 ===================
 
 signoff draws 30 mutants over the whole RTL and 20 in control logic, and replaces a mutant only when its own proof
-shows that no output can change. Four mutants that it has drawn survive the whole bench in some runs and are
+shows that no output can change. Five mutants that it has drawn survive the whole bench in some runs and are
 undecided by its proof. We read each one in the RTL and found that none changes any port in any cycle, so no test
 can catch them. ``make mutant-proofs`` proves each with a miter of the changed module beside the unchanged one:
-mutants 21 and 30 up to the outputs of their unit, and mutants 4 and 32 up to the outputs of their plane, from which
-the step to the ports is argued below.
+mutants 21 and 30 up to the outputs of their unit, mutants 4 and 32 up to the outputs of their plane, and mutant 11
+up to the byte output of its line buffer port, from which the step to the ports is argued below.
 
 ======  ==================================================  =========================  ====================
 mutant  change                                              seen as survivor           proof case
 ======  ==================================================  =========================  ====================
 4       ``u_window_k.win`` is never reset                   r15, r16, both revisions   ``window_never_reset``
+11      ``u_lbuf_c2.retimed_word`` is never reset           the 125 MHz grade          ``retimed_never_reset``
 21      test enable inverted at the clock gate of overlap   r15, r16, both revisions   ``slot3_test_inverted``
         slot 3 of ``u_window_y``
 30      ``!enable`` stuck at 1 in ``accept_start ||         r15, r16, both revisions   ``user_enable_high``
@@ -64,6 +65,26 @@ the line start beat of a line with left overlap. It enters the 5x5 windows of co
 no valid output: the tone of output column 0 reads the tag of column -1 as its left neighbour, and the trap unit
 reads columns -1 to 2 for output columns 0 and 1.
 
+Mutant 11: retiming register without reset
+==========================================
+
+The retiming register of a line buffer port loads ``A_DOUT`` on every edge, and only the working register reads it.
+The mutant loads it on every edge also while ``pix_rst_n`` is asserted, where the design holds it at 0. The two
+versions therefore differ only while the reset is asserted and in the first cycle after its release, and agree from
+the first edge at which the reset is released, since both then load the same ``A_DOUT``. The working register is
+itself held at 0 during the reset. It loads from the retiming register only at an edge where its clock gate is open,
+which needs ``word_load`` or the test enable. ``word_load`` is the registered ``load_copy`` of the line buffer
+schedule, which is reset, so it is 0 in the first cycle after the release. With ``scan_en`` at 0 the working register
+never takes the differing word, and ``read_byte`` agrees in every cycle.
+
+The stale word never reaches a window, a tag or an output pixel, so no bench test can catch the mutant. The white
+rows above line 0 are not needed for this argument. They hide the macro's own output latch, which may still hold a
+word read before the reset when the first word is loaded after it, and that word is the same in both versions.
+
+The change shows only when ``scan_en`` is high in the first cycle after the reset release. The working register then
+takes the stale word, as the failing case finds. The clock gate's test enable is the scan shift enable, which is held
+at 0 in functional operation.
+
 Proofs
 ======
 
@@ -82,6 +103,8 @@ case                      miter                    proved                       
                                                    in a valid cycle
 ``overlap_bit0_stuck``    ``plane_overlap_miter``  the planes agree on valid and on every output    induction
                                                    in a valid cycle
+``retimed_never_reset``   ``lbuf_port_miter``      ``read_byte`` and the working register agree     PDR
+                                                   in every cycle
 ========================  =======================  ===============================================  =========
 
 PDR (``abc pdr``) finds its own invariant and keeps each clock gate's latch (``multiclock on``). It proves mutant 30
@@ -96,11 +119,21 @@ only change. The trap unit and the output register are outside the plane miters 
 inputs on every edge without enables, and the output register sends 0 when its input is not valid, so planes that
 agree on valid and on every valid beat give the same ports.
 
+The port miter of mutant 11 puts the unchanged and the changed port of channel 1 (that of ``u_lbuf_c2``) behind the
+line buffer schedule, whose inputs from the input unit are free. The macro is cut out of both copies, and ``A_DOUT``
+is one free input that both ports read in every cycle. This covers any macro contents and any read timing, because
+both versions drive the one macro with the same pins. The test enable is 0, as in the plane miters, and PDR proves
+the miter in a few seconds with the clock gate's latch kept. ``retimed_word`` has no reader other than the working
+register, and ``read_byte`` goes only to its plane's window as one of the four buffer bytes. A port whose
+``read_byte`` agrees in every cycle therefore leaves every other register and every port of the chip unchanged. All
+16 ports are the same module, so the proof holds for the mutant in any of them.
+
 Each miter is seen to fail on a change that does show: ``!enable`` stuck at 0 in the same place as mutant 30
 (``user_enable_low``), slot 2's test enable inverted (``slot2_test_inverted``), the window without reset in the
 slot miter, which compares whole windows (``window_never_reset_at_window``), ``win_real`` stuck at 1
-(``window_real_high``), and the overlap bit of column -3 stuck at 0 (``overlap_bit4_stuck``, which needs a whole
-line and takes about 15 minutes).
+(``window_real_high``), the overlap bit of column -3 stuck at 0 (``overlap_bit4_stuck``, which needs a whole
+line and takes about 15 minutes), and mutant 11 itself in the port miter with the test enable free
+(``retimed_never_reset_in_scan``, which fails in frame 3, with ``scan_en`` high in the first cycle after the release).
 
-The input, window, plane and package files that the proofs read are the same in revision B's two steps, apart from
-step 2's new ``REVISION_B`` constant, so the proofs hold for both revisions.
+The input, window, line buffer, plane and package files that the proofs read are the same in revision B's two steps
+and the 125 MHz grade, apart from step 2's new ``REVISION_B`` constant, so the proofs hold for all of them.

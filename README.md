@@ -158,7 +158,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 18 minutes from an empty build folder in r16 (63 minutes to revision A's GDS, 48 for the three sign-off runs at 3 threads each, 7 for the own checks) |
 | `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the SHA-1 of release 1.0.1's in `runs/release_sha1.txt`; `make check-release-sha1-case` sees it fail on one wrong hash |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/a` and `build/handoff/b`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
-| `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys, as the note Equivalent mutants describes; about 20 minutes on one thread, most of it in the failing case of mutant 32's miter |
+| `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 11, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys, as the note Equivalent mutants describes; about 20 minutes on one thread, most of it in the failing case of mutant 32's miter |
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
 | `make revision-b` | revision B's two ECO steps on revision A's final database, to GDS, with the spare count and the base-layer XOR |
 | `make cell-classes` | cells and area by class at placement, after the tree and final |
