@@ -9,20 +9,25 @@ can catch them. ``make mutant-proofs`` proves each with a miter of the changed m
 mutants 21 and 30 up to the outputs of their unit, mutants 4 and 32 up to the outputs of their plane, and mutant 11
 up to the byte output of its line buffer port, from which the step to the ports is argued below.
 
-======  ==================================================  =========================  ====================
-mutant  change                                              seen as survivor           proof case
-======  ==================================================  =========================  ====================
-4       ``u_window_k.win`` is never reset                   r15, r16, both revisions   ``window_never_reset``
-11      ``u_lbuf_c2.retimed_word`` is never reset           the 125 MHz grade          ``retimed_never_reset``
-21      test enable inverted at the clock gate of overlap   r15, r16, both revisions   ``slot3_test_inverted``
+======  ==================================================  ==============================  ========================
+mutant  change                                              seen as survivor                proof case
+======  ==================================================  ==============================  ========================
+4       ``u_window_k.win`` is never reset                   r15 to r17, both revisions,     ``window_never_reset``
+                                                            the 125 MHz grade
+11      ``u_lbuf_c2.retimed_word`` is never reset           the grade, while its            ``retimed_never_reset``
+                                                            configuration left ``scan_en``
+                                                            free
+21      test enable inverted at the clock gate of overlap   every run                       ``slot3_test_inverted``
         slot 3 of ``u_window_y``
-30      ``!enable`` stuck at 1 in ``accept_start ||         r15, r16, both revisions   ``user_enable_high``
+30      ``!enable`` stuck at 1 in ``accept_start ||         every run                       ``user_enable_high``
         !enable`` of the TUSER case in ``eeu_input``
-32      bit 0 of ``u_window_m.row_overlap_data`` stuck      r15, revision B step 2     ``overlap_bit0_stuck``
-        at 0
-======  ==================================================  =========================  ====================
+32      bit 0 of ``u_window_m.row_overlap_data`` stuck      r15 and r17 (B step 2),         ``overlap_bit0_stuck``
+        at 0                                                revision A's runs before r17
+======  ==================================================  ==============================  ========================
 
-Mutant 32 is drawn only in runs where signoff proves mutant 4 equivalent, because it is the next mutant of the draw.
+Mutant 32 is drawn only in runs where signoff proves mutant 4 equivalent or sets it aside by its RAM rule, because
+it is the next mutant of the draw. Mutant 11 is set aside by that rule in every run whose configuration holds
+``scan_en`` at 0 as an inserted port, as A's, B's and now the grade's do.
 
 Mutant 30: TUSER beat while the port is not ready
 =================================================

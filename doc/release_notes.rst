@@ -2,6 +2,74 @@
 Semarang-EEU release notes
 ==========================
 
+Release 1.0.2
+=============
+
+Release 1.0.2 makes the testbench run at every pixel period from 7.5 to 8.51 ns, so that it can be held fixed, with
+the model and both patches, for the 125 MHz grade ``eeu_g125``. It changes no layout, RTL, model or constraint.
+The figures come from release run r17 (``runs/r17_release.rst``), which ran ``make release`` once at commit c92050b
+in a fresh clone with an empty build folder.
+
+What changed since 1.0.1
+------------------------
+
+* The testbench's ``clk_reg`` drifts against ``clk_pix`` (it runs at 20.15 ns where a 20.0 ns clock would lock its
+  phase, near a pixel period of 8.0 ns), and every wait for a clock phase ends within 40 ``clk_reg`` cycles or
+  fails. The old bench hung in the framing, reset and early-start tests at 8.0 ns. The patches in ``eco/`` moved
+  in line numbers only. ``make bench-sweep`` runs every run of A's and both B steps' benches at 8.51, 8.25, 8.0,
+  7.75 and 7.5 ns (190 runs), and CI runs it. The four-state bench takes its periods from the design file.
+* The own clock check measures insertion delay and skew with the parasitics as sign-off has them at each corner
+  (the flow's extraction with 1.12 times the capacitance at slow, 0.88 at fast), instead of the nominal
+  extraction. Revision A's skew at the slow corner is 0.611 ns, over the 0.6 ns limit, and so is revision B's.
+  This is a miss of the released layouts, which are kept: it is listed in ``signoff/pending`` as the rows
+  ``clock-tree-skew`` and ``clock-tree-b-skew``. The check passes the listed figure as open and fails on a worse
+  one; ``make check-clock-tree-case`` sees it fail without the rows. The sign-off summary counts such a step as
+  open.
+* The release comparison hashes each database's layout (the DEF that openroad writes, with the route guides at
+  global route) beside the database itself, whose hash is no longer kept at global route. There the pin access of
+  the 96 antenna diodes numbers each diode's two access patterns in no fixed order, which is why r15's
+  global-route database differed from r14's and r16's with the same layout. Its failing cases now include a moved
+  cell and a moved route guide.
+* ``make mutant-proofs`` proves the five mutants that survive the bench in some run (4, 11, 21, 30 and 32) equivalent
+  at their unit's or plane's outputs, each miter with a failing case; the note Equivalent mutants gives the step to
+  the ports. No test can catch them.
+* The 125 MHz grade has its configuration (``signoff/eeu_g125.toml`` with the locked limits) and its design file
+  from B step 2's sources with ``clk_pix`` at 8.0 ns (``make g125-sources``, ``make g125-bench``). Its layout is
+  not built.
+
+What was run
+------------
+
+========================================= ==============================================================================
+command                                   result
+========================================= ==============================================================================
+``make release`` (r17)                    ``sign-off steps: 20 passed, 2 open (listed in signoff/pending), 0 failed, 0
+                                          not run`` in 2 hours 22 minutes; the two open steps are the clock checks of A
+                                          and B at 0.611 ns of skew
+sign-off runs, ``--release``              SIGNOFF PASS for ``eeu``, ``eeu_b-step1`` and ``eeu_b-step2``, 31 checks
+                                          each; 19 of 19 figures equal to ``runs/signoff.csv``; DRC 0 markers with the
+                                          kit's main rules; ``scan_lockup_removed`` planted and caught
+mutants and coverage                      27 of 30 and control 20 of 20 in every run, twice or more on each design
+                                          (A 3 runs, each B step 2, the grade 4), coverage 100% at 8.51 ns
+``make check-release-sha1`` on r17        16 of 16 databases equal the release's; its three failing cases fail
+``make bench-sweep``                      190 of 190 runs pass; the old bench fails 2, 2 and 3 runs at 8.0 ns
+``make g125-bench``                       lock, design, bench, coverage and mutants pass at 8.0 ns
+``make mutant-proofs``                    every case gives its expected result (run outside r17)
+CI (``.ci/run``), clean clone             ``landing checks: 8 passed, 0 failed`` in 11 minutes
+========================================= ==============================================================================
+
+What stays open
+---------------
+
+* Clock skew at the slow corner is 0.611 ns on both revisions, over the 0.6 ns limit by 0.011 ns (listed). The
+  earliest sink is a spare flop; without the 190 spare flops on ``clk_pix`` the skew would be 0.569 ns.
+* At 8.0 ns the grade's bench misses one branch of the input unit (``ENABLE`` cleared in the cycle in which an
+  early line start is held): 99.7% of lines and 99.6% of branches, against 100% at 8.51 ns.
+* Every survivor of signoff's draw changes no port, so the counts stay at 27 of 30 against a bar of 26; signoff
+  cannot prove these mutants itself.
+* Every item listed under 1.0.1 and 1.0 below stands, except the release bars and the varying survivors, now
+  explained.
+
 Release 1.0.1
 =============
 

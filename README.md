@@ -9,53 +9,39 @@ respin on the spare cells, which suppresses trapping into thin black lines and f
 
 ![Routed layout of revision B, step 2, release run r15](runs/images/b02_final.png)
 
-The picture is the flow's own view of the routing of revision B (release run r15; release run r16 rebuilt the same
-database). Revision A (`runs/images/r14_final.png`, the same layout as r15's and r16's) differs from it in a few
-routed nets only.
+The picture is the flow's own view of the routing of revision B (release run r15; release runs r16 and r17 rebuilt
+the same database). Revision A (`runs/images/r14_final.png`, the same layout as r15's to r17's) differs from it in a
+few routed nets only.
 
-## Release 1.0.1
+## Release 1.0.2
 
-Release 1.0.1 is declared at the commit that adds this section (tag `v1.0.1`): both revisions pass signoff's
-release bars. Release run r16 (`runs/r16_release.rst`) ran `make release` once, at commit 1524844, in a fresh clone
-with an empty build folder: revision A to GDS, revision B's two ECO steps, `signoff run --release` on `eeu`,
-`eeu_b-step1` and `eeu_b-step2`, and every own check on both revisions. It ended with `sign-off steps: 21 passed,
-0 failed, 0 not run` in 2 hours 18 minutes:
+Release 1.0.2 is declared at the commit that adds this section (tag `v1.0.2`). Release run r17
+(`runs/r17_release.rst`) ran `make release` once, at commit c92050b, in a fresh clone with an empty build folder,
+and ended with `sign-off steps: 20 passed, 2 open (listed in signoff/pending), 0 failed, 0 not run` in 2 hours
+22 minutes:
 
-* SIGNOFF PASS with `--release` for all three, 31 checks each, nothing open (`signoff/pending` is empty).
-* The release-only fault `scan_lockup_removed` was planted by signoff and caught by the scan shift check.
-* Revision B's mutants (27 of 30, control 20 of 20) and coverage (100% of lines and branches) reached their bars
-  from the runs in B's own design file, without its extra bench. No bench change was needed.
-* The record check compared every figure of each run with its row in `runs/signoff.csv`: 19 of 19 equal, each.
-* DRC at the release ran the kit's main rules only, as signoff does at a release of over 10,000 cells: 590 rules,
-  0 markers on all three. The main and the extra rules (862) gave 0 markers on all three in r15.
-* No layout changed. Every database of revision A and both B steps' final databases are identical to r15's,
-  except A's global-route database, which equals r14's and gives the same DEF and route guides as r15's.
-  `runs/release_sha1.txt` holds their SHA-1, and `make check-release-sha1` compares a rebuild with them.
-* `make handoff`, run afterwards on r16's databases, built both revisions' views with every read-back check
-  passing; revision A's LEF and Liberty models are identical to release 1.0's.
+* SIGNOFF PASS with `--release` for `eeu`, `eeu_b-step1` and `eeu_b-step2`, 31 checks each, every figure equal to
+  its row in `runs/signoff.csv`.
+* The two open steps are the own clock checks of A and B: skew at the slow corner is 0.611 ns against the 0.6 ns
+  limit, now that the check reads the parasitics as sign-off has them. It is a miss of the released layouts, which
+  are kept, and stands in `signoff/pending`.
+* The testbench runs at every pixel period from 7.5 to 8.51 ns (`make bench-sweep`, 190 runs), where the old one
+  hung at 8.0 ns. It is now held fixed, with the model and the patches in `eco/`, for the 125 MHz grade.
+* Mutants: 27 of 30 (control 20 of 20) in every run, at least twice on each of A, both B steps and the grade.
+  Every survivor changes no port and is proved equivalent by `make mutant-proofs` (note Equivalent mutants).
+* No layout changed: `make check-release-sha1` found all 16 databases of r17 equal to r16's, comparing each
+  database's layout (its DEF, with the route guides at global route).
 
-The release commit differs from r16's commit only in the records, the SHA-1 list and its check, and the Makefile's
-comments on memory and DRC time. The release notes are in `doc/release_notes.rst`.
-
-## Release 1.0
-
-Release 1.0 is declared at the commit that adds this section (tag `v1.0`): both revisions are signed off.
-Release run r15 built revision A from an empty build folder in a fresh clone (`make final` at c884933, then `make signoff` and `make handoff` at
-aa48d15, which changed only the B scripts and the sign-off sequence), and revision B from it by the ECO scripts.
-Revision A gave SIGNOFF PASS; each B step passed every check but `record` (no row yet in `runs/signoff.csv`),
-and the B runs repeated with `--record` on the same databases gave SIGNOFF PASS for `eeu_b-step1` and
-`eeu_b-step2` (30 checks each, DRC with 0 markers). Every own check passed on both revisions, and
-`make handoff` built every view of both. The release notes are in `doc/release_notes.rst`, and the run in
-`runs/r15_release.rst`. The release commit's `make signoff` differs from the one that r15 ran only in giving the B
-runs `--record` and each side-by-side run 3 threads instead of 5.
+The release notes (`doc/release_notes.rst`) hold 1.0.2, 1.0.1 (r16, the first release under signoff's release
+bars) and 1.0 (r15, the first sign-off of both revisions).
 
 ## Targets and results
 
-Figures are sign-off's unless the source says otherwise, from release run r16 (commit 1524844), which ran
-`make release`: signoff with `--release` on all three runs. Its databases are identical to r15's (global route
-aside, above), and r15's to r14's (commit 258ea5e), so the records of r14 and r15 hold for it.
+Figures are sign-off's unless the source says otherwise, from release run r17 (commit c92050b), which ran
+`make release`: signoff with `--release` on all three runs. Its databases are identical to r16's and r15's (global
+route aside in r15), and r15's to r14's (commit 258ea5e), so the records of r14 to r16 hold for it.
 
-| target | limit | revision A, r16 | revision B, r16 (step 2; step 1 where it differs) | source |
+| target | limit | revision A, r17 | revision B, r17 (step 2; step 1 where it differs) | source |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 31 checks, each step | sign-off |
 | pixel clock at slow, 1.08 V, 125 C, with OCV and 0.25 ns uncertainty | 8.51 ns | met, +0.202 ns worst setup (`func`) | met, +0.075 ns (step 1: +0.202 ns) | sign-off |
@@ -63,18 +49,18 @@ aside, above), and r15's to r14's (commit 258ea5e), so the records of r14 and r1
 | scan shift and capture at 25 MHz | 40 ns | met, +3.84 ns setup | met, +3.83 ns | sign-off |
 | throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | 1.9991 | sign-off bench |
 | latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, asserted in every bench run | 10 and 12 | sign-off bench, own check |
-| mutants caught / coverage | 85% (70% control) / 90% lines and branches | 90% (100% control) / 100% | 90% (100% control) / 100%, by B's own bench alone | sign-off |
+| mutants caught / coverage | 85% (70% control) / 90% lines and branches | 90% (100% control) / 100%; every survivor proved equivalent | 90% (100% control) / 100%, by B's own bench alone | sign-off, own proofs |
 | utilization at placement start, outline | 50%, 5:3 (1.66 to 1.673) | 50.0%, 3202.56 x 1924.02 um, aspect 1.6645 | frozen, unchanged | sign-off |
 | cells | about 32,000 placed with spares | 32,801 as placement ends (spares included), 40,121 final | 40,121: no cell added, moved or removed | own count (`make cell-classes`, r14), sign-off frozen |
 | spare gates a change | at most 30 | | 14 (trap suppression), 25 (early start) | own count |
 | base layers against revision A | no difference | | none on 10 layers, both steps | own XOR |
 | equivalence to the RTL | proved | pass | pass, each step against its own patches | sign-off |
-| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.795 ns / **0.611 ns, over the limit** (listed miss), over 7,361 sinks | 2.796 ns / **0.611 ns, over** (step 1: 2.795 ns / 0.611 ns) | own check, sign-off's slow parasitics (r16's layouts) |
+| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.795 ns / **0.611 ns, over the limit** (listed miss), over 7,361 sinks | 2.796 ns / **0.611 ns, over** (step 1: 2.795 ns / 0.611 ns) | own check, sign-off's slow parasitics (r16's and r17's layouts) |
 | clock insertion / skew at fast | | 1.351 ns / 0.376 ns | 1.351 ns / 0.376 ns | own check, sign-off's fast parasitics |
 | slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | sign-off |
 | antennas | ratio 200 at most | 0 nets over | 0 nets over | sign-off |
 | routing | no router violation | pass | pass | sign-off |
-| DRC / LVS | clean | 0 markers with the kit's main rules (r16, release); 0 with the main and extra rules (r15) / clean (SRAMs as the kit's black boxes) | the same, both steps | sign-off |
+| DRC / LVS | clean | 0 markers with the kit's main rules (r16, r17, release); 0 with the main and extra rules (r15) / clean (SRAMs as the kit's black boxes) | the same, both steps | sign-off |
 | static IR drop | 3% per rail | 0.0665% (0.80 mV) | 0.0665% | sign-off |
 | power on the workload | | 49.25 mW | 49.26 mW | sign-off |
 | spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area (r14), 124.7 um worst | same cells, 124.7 um | own check |
@@ -103,7 +89,7 @@ Open items in `signoff/pending`, both rows of the project's own, which signoff d
 
 The clock check passes these figures as open, not as met, and fails on any figure over the listed one.
 
-Signoff's release bars (`make release`) pass on both revisions (r16).
+Signoff's release bars (`make release`) pass on both revisions (r16, r17).
 
 Not in `signoff/pending`, since no check fails on them, but short of what we aimed for:
 
@@ -114,17 +100,17 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
 * Revision A keeps `line_start_flag` and `line_full_flag` only in its RTL; the flow removes them as unloaded, so the
   B stepping rebuilds them from spare flops (25 spare cells for change 2 instead of about 10).
 * Three sign-off runs side by side at 3 threads each peaked at 31.3 GB of the machine's 47 GB in `make release`
-  (r16); at 5 threads each, `make signoff` used up to 47 GB (r15). The Makefile keeps 3.
-* Which of revision B's mutants survive varies from run to run: step 2 caught 27 of 30 in each of its runs (the bar is
-  26), with survivors 4, 21 and 30 in r15's first run and in r16, and 21, 30 and 32 in r15's repeat. None of the four
-  changes a port, so no test can catch them: `make mutant-proofs` proves 21 and 30 at the outputs of their unit and 4
-  and 32 at their plane's, and the note Equivalent mutants gives the step to the ports. signoff's own proofs of them
-  end within seconds, not at a time-out: 4 and 32 stop at their frame limit, and 21 and 30 get a counterexample on
-  signoff's reduced proof model, which cuts out latches and cell instances. Mutant 4 was proved once, in r15's repeat,
-  by another proof command, and 32 was then drawn in its place. One run of revision A with `patience = 4` gave the
-  same survivors and the same proof logs.
+  (r16; 29.1 GB in r17); at 5 threads each, `make signoff` used up to 47 GB (r15). The Makefile keeps 3.
+* Every run catches 27 of 30 mutants, one above the bar of 26, and which three survive varies from run to run
+  (r17's record lists 11 runs). None of the five survivors seen (4, 11, 21, 30, 32) changes a port, so no test can
+  catch them: `make mutant-proofs` proves 21 and 30 at the outputs of their unit, 4 and 32 at their plane's and 11
+  at its line-buffer port's, and the note Equivalent mutants gives the step to the ports. signoff's own proofs of
+  them end within seconds, not at a time-out, so `patience` does not help (one run of revision A with
+  `patience = 4` gave the same survivors); a mutant is set aside or proved in one run and survives in another.
+* At the grade's 8.0 ns the bench reaches 99.7% of the lines and 99.6% of the branches: `ENABLE` cleared in the one
+  cycle in which an early line start is held is not reached there (at 8.51 ns every run reaches 100%).
 
-Later work and weaknesses are listed in the run records, the newest first: `runs/r16_release.rst`, `runs/r15_release.rst`,
+Later work and weaknesses are listed in the run records, the newest first: `runs/r17_release.rst`, `runs/r16_release.rst`, `runs/r15_release.rst`,
 `runs/b02_held_patches.rst`, `runs/r14_full_signoff.rst`, `runs/b01_metal_eco.rst`, `runs/r11_routed_eco.rst`.
 
 ## B stepping
@@ -163,7 +149,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make bench-sweep` | every run of revision A's bench and of both B steps' benches, with the B steps' extra run, at clk_pix 8.51, 8.25, 8.0, 7.75 and 7.5 ns (`BENCH_PERIODS`), built with Verilator as signoff builds the bench; first `scripts/clock_phase_bound.py` checks that the bench's clock-phase wait ends at every pixel period from 7.5 to 8.51 ns. 190 runs take about 2.5 minutes at 6 threads, and CI runs them after the landing checks. When bench edits move the context of the patches in `eco/`, `scripts/refresh_eco_patches.sh` writes them again |
 | `make final` | the flow to GDS into `build/flow` |
 | `make signoff` | `make final`; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record` and `signoff run signoff/eeu_b.toml --record` for each B step, side by side (`SIGNOFF_SIDE_JOBS` threads each); then the own checks: scan shift and capture, four-state simulation, clock insertion and skew (with its failing case of a missing row), floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, and scan shift, clock tree, spares and TopMetal2 on revision B. It fails unless every verdict is SIGNOFF PASS and every check passes; a check that passes with a miss listed in `signoff/pending` is counted as open in its summary. It took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run) |
-| `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 18 minutes from an empty build folder in r16 (63 minutes to revision A's GDS, 48 for the three sign-off runs at 3 threads each, 7 for the own checks) |
+| `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 22 minutes from an empty build folder in r17 (65 minutes to revision A's GDS, 49 for the three sign-off runs at 3 threads each, 8 for the own checks) |
 | `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the released ones in `runs/release_sha1.txt`: the layout of each (the DEF that openroad writes, with the route guides at global route) and the database itself except at global route; `make check-release-sha1-case` sees it fail on one wrong hash, one moved cell and one moved route guide |
 | `make check-clock-tree` | `clk_pix` insertion delay and skew over every sink, SRAM clock pins included, with the flow's extraction scaled as sign-off scales it: limits at the slow corner, figures at the fast one. A figure over a limit fails unless `signoff/pending` lists it (then it is open), and a worse one fails; `make check-clock-tree-case` sees it fail without the row |
 | `make g125-sources`, `make g125-bench` | the 125 MHz grade's design file from B step 2's sources with `clk_pix` at 8.0 ns, and its function checks (`signoff run signoff/eeu_g125.toml --only lock,design,bench,coverage,mutants`) |
