@@ -8,7 +8,8 @@ Release 1.0.2
 Release 1.0.2 makes the testbench run at every pixel period from 7.5 to 8.51 ns, so that it can be held fixed, with
 the model and both patches, for the 125 MHz grade ``eeu_g125``. It changes no layout, RTL, model or constraint.
 The figures come from release run r17 (``runs/r17_release.rst``), which ran ``make release`` once at commit c92050b
-in a fresh clone with an empty build folder.
+in a fresh clone with an empty build folder. The release commit differs from c92050b only in the records and
+documents, the proof case of mutant 11 and the grade's configuration, none of which ``make release`` reads.
 
 What changed since 1.0.1
 ------------------------

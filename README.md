@@ -32,7 +32,9 @@ and ended with `sign-off steps: 20 passed, 2 open (listed in signoff/pending), 0
 * No layout changed: `make check-release-sha1` found all 16 databases of r17 equal to r16's, comparing each
   database's layout (its DEF, with the route guides at global route).
 
-The release notes (`doc/release_notes.rst`) hold 1.0.2, 1.0.1 (r16, the first release under signoff's release
+The release commit differs from r17's commit only in the records and documents, the proof case of mutant 11 for
+`make mutant-proofs`, and the grade's configuration, none of which `make release` reads. The release notes
+(`doc/release_notes.rst`) hold 1.0.2, 1.0.1 (r16, the first release under signoff's release
 bars) and 1.0 (r15, the first sign-off of both revisions).
 
 ## Targets and results
