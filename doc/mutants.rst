@@ -98,6 +98,12 @@ unchanged module in a miter of ``tests/formal``, and proves with SymbiYosys that
 every cycle, from a reset at the start and with resets at any later time. ``CONTROL`` and ``LINE_LENGTH`` are
 written at any time from free inputs as the register unit writes them, and line buffer data are free inputs in
 every cycle. The kit cells that the RTL instantiates have behavioural models in ``tests/formal/kit_cells.sv``.
+What the miters of the input unit and the window have in common is written once. ``tests/formal/miter.svh``
+holds the ports, the register model, the input unit and the two windows or planes as macros. The checks that
+several miters make (line length, window registers, valid through the classifier, plane outputs) are in
+``tests/formal/*_checks.svh``, which the miters include among their own assertions. The checks are included
+files rather than macros because Yosys gives an assertion from a macro no source line, and a failing
+assertion should be reported with its file and line.
 
 ========================  =======================  ===============================================  =========
 case                      miter                    proved                                           method

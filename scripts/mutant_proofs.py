@@ -205,6 +205,8 @@ def run(name):
               for name in ("kit_cells.sv", "control.sv", MITERS.get(miter, miter) + ".sv")]
     files.append(os.path.join(folder, module + "_mutant.sv"))
     names = " ".join(os.path.basename(path) for path in files)
+    formal = os.path.join(ROOT, "tests", "formal")                      # headers that the miters include
+    files += [os.path.join(formal, name) for name in sorted(os.listdir(formal)) if name.endswith(".svh")]
     with open(os.path.join(folder, "proof.sby"), "w") as sby:
         sby.write(f"""[options]
 mode prove

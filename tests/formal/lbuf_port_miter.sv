@@ -1,3 +1,18 @@
+`define LBUF_PORT_MITER_PORTS \
+  input logic                             clk, \
+  input logic                             rst_n, \
+  input logic                             s_axis_tvalid, \
+  input logic                             s_axis_tuser, \
+  input logic [2:0]                       load_own, \
+  input logic                             load_border_first, \
+  input logic                             load_border_second, \
+  input logic [2:0][WORD_INDEX_BITS-1:0]  load_index, \
+  input logic [2:0][1:0]                  load_buffer, \
+  input logic [SRAM_ADDR_BITS-1:0]        line_last_word, \
+  input logic [SRAM_BITS-1:0]             write_data, \
+  input logic [SRAM_BITS-1:0]             macro_data, \
+  input logic                             scan_en
+
 // Two line buffer ports of one channel behind the line buffer schedule, the second with the changed
 // retiming register. Both take the macro's A_DOUT from one free input, which covers any macro contents.
 module lbuf_port_miter
@@ -6,19 +21,7 @@ module lbuf_port_miter
   parameter bit SCAN = 1'b0                          // test enable free instead of 0
 )
 (
-  input logic                             clk,
-  input logic                             rst_n,
-  input logic                             s_axis_tvalid,
-  input logic                             s_axis_tuser,
-  input logic [2:0]                       load_own,
-  input logic                             load_border_first,
-  input logic                             load_border_second,
-  input logic [2:0][WORD_INDEX_BITS-1:0]  load_index,
-  input logic [2:0][1:0]                  load_buffer,
-  input logic [SRAM_ADDR_BITS-1:0]        line_last_word,
-  input logic [SRAM_BITS-1:0]             write_data,
-  input logic [SRAM_BITS-1:0]             macro_data,
-  input logic                             scan_en
+  `LBUF_PORT_MITER_PORTS
 );
 
   localparam int CHANNEL = 1;                        // that of u_lbuf_c2
@@ -41,33 +44,13 @@ module lbuf_port_miter
 
   assign test_enable = SCAN && scan_en;
 
-  eeu_lbuf_port u_reference (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .address     (sram_address[CHANNEL]),
-    .read        (sram_read[CHANNEL]),
-    .write       (sram_write[CHANNEL][0]),
-    .write_data  (write_data),
-    .word_load   (word_load[CHANNEL]),
-    .byte_index  (byte_index[CHANNEL]),
-    .read_byte   (read_byte[0]),
-    .macro_data  (macro_data)
-  );
+  eeu_lbuf_port u_reference (.*, .address (sram_address[CHANNEL]), .read (sram_read[CHANNEL]),
+                             .write (sram_write[CHANNEL][0]), .word_load (word_load[CHANNEL]),
+                             .byte_index (byte_index[CHANNEL]), .read_byte (read_byte[0]));
 
-  eeu_lbuf_port_mutant u_mutant (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .address     (sram_address[CHANNEL]),
-    .read        (sram_read[CHANNEL]),
-    .write       (sram_write[CHANNEL][0]),
-    .write_data  (write_data),
-    .word_load   (word_load[CHANNEL]),
-    .byte_index  (byte_index[CHANNEL]),
-    .read_byte   (read_byte[1]),
-    .macro_data  (macro_data)
-  );
+  eeu_lbuf_port_mutant u_mutant (.*, .address (sram_address[CHANNEL]), .read (sram_read[CHANNEL]),
+                                 .write (sram_write[CHANNEL][0]), .word_load (word_load[CHANNEL]),
+                                 .byte_index (byte_index[CHANNEL]), .read_byte (read_byte[1]));
 
   always_comb begin
     assert (read_byte[0] == read_byte[1]);
@@ -80,19 +63,7 @@ endmodule
 module lbuf_port_scan_miter
   import eeu_pkg::*;
 (
-  input logic                             clk,
-  input logic                             rst_n,
-  input logic                             s_axis_tvalid,
-  input logic                             s_axis_tuser,
-  input logic [2:0]                       load_own,
-  input logic                             load_border_first,
-  input logic                             load_border_second,
-  input logic [2:0][WORD_INDEX_BITS-1:0]  load_index,
-  input logic [2:0][1:0]                  load_buffer,
-  input logic [SRAM_ADDR_BITS-1:0]        line_last_word,
-  input logic [SRAM_BITS-1:0]             write_data,
-  input logic [SRAM_BITS-1:0]             macro_data,
-  input logic                             scan_en
+  `LBUF_PORT_MITER_PORTS
 );
 
   lbuf_port_miter #(.SCAN (1'b1)) u_miter (.*);

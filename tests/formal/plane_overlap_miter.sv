@@ -1,3 +1,5 @@
+`include "miter.svh"
+
 // Two windows behind one input unit, the second with bit 0 of row 1, slot 0 of its overlap store stuck at 0,
 // each with its own plane. The planes must agree on valid and on every output in a valid cycle. The monitor
 // follows column -4 of each line with left overlap (the first beat's lane 0, which alone reads slot 0)
@@ -5,87 +7,18 @@
 module plane_overlap_miter
   import eeu_pkg::*;
 (
-  input logic                                         clk,
-  input logic                                         rst_n,
-  input logic [BEAT_BITS-1:0]                         s_axis_tdata,
-  input logic                                         s_axis_tuser,
-  input logic                                         s_axis_tvalid,
-  input logic                                         write_control,
-  input logic [2:0]                                   control_wdata,
-  input logic                                         write_length,
-  input logic [BEAT_INDEX_BITS-1:0]                   length_wdata,
-  input logic [BUFFERS-1:0][BYTE_BITS-1:0]            buffer_byte,
-  input logic [PIXEL_BITS-1:0]                        threshold,
-  input logic [PIXEL_BITS-1:0]                        thicken_1,
-  input logic [PIXEL_BITS-1:0]                        thicken_2,
-  input logic [TRIM_DEPTH-1:0][PIXEL_BITS-1:0]        trim
+  `MITER_PLANE_PORTS
 );
 
-  logic                       enable;
-  logic                       enable_next;
-  logic                       overlap_left;
-  logic                       overlap_right;
-  logic [BEAT_INDEX_BITS-1:0] line_beats;
-
-  control u_control (.*);
-  reset_start u_reset_start (.*);
+  `MITER_CONTROL
 
   // INPUT UNIT
-  logic                                     s_axis_tready;
-  logic [2:0]                               load_own;
-  logic                                     load_border_first;
-  logic                                     load_border_second;
-  logic [2:0][WORD_INDEX_BITS-1:0]          load_index;
-  logic [2:0][1:0]                          load_buffer;
-  logic [SRAM_ADDR_BITS-1:0]                line_last_word;
-  logic                                     beat_valid;
-  logic [BEAT_BITS-1:0]                     beat_data;
-  logic                                     beat_output;
-  logic                                     beat_odd_line;
-  logic [1:0]                               beat_buffer;
-  logic [ROWS_ABOVE:1]                      row_sram;
-  logic [ROWS_ABOVE:1]                      row_overlap;
-  logic [ROWS_ABOVE:1][SLOT_BITS-1:0]       row_slot;
-  logic                                     overlap_write;
-  logic [SLOT_BITS-1:0]                     overlap_slot;
-  logic                                     row_shift;
-  logic                                     overrun_set;
-  logic                                     line_start_flag;
-  logic                                     line_full_flag;
-  logic [BYTE_BITS-1:0]                     beat_byte;
-
-  eeu_input u_input (.*, .test_enable (1'b0));
-
-  assign beat_byte = {beat_data[PLANES*PIXEL_BITS+:PIXEL_BITS], beat_data[0+:PIXEL_BITS]};
+  `MITER_INPUT_UNIT
 
   // BOTH COPIES
   localparam int TRAP_BITS = TRAP_ROWS * TRAP_COLS * PIXEL_BITS;
 
-  logic [1:0]                                             win_valid;
-  logic [1:0]                                             win_real;
-  logic [1:0]                                             win_odd_line;
-  logic [1:0][WIN_ROWS-1:0][WIN_COLS-1:0][PIXEL_BITS-1:0] win;
-  logic [1:0]                                             plane_valid;
-  logic [1:0][LANES-1:0][PIXEL_BITS-1:0]                  width;
-  logic [1:0][LANES-1:0][1:0]                             justify;
-  logic [1:0][LANES-1:0][TAG_BITS-1:0]                    tag;
-  logic [1:0][TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] trap_window;
-
-  eeu_window u_reference (.*, .test_enable (1'b0), .win_valid (win_valid[0]), .win_real (win_real[0]),
-                          .win_odd_line (win_odd_line[0]), .win (win[0]));
-
-  eeu_window_mutant u_mutant (.*, .test_enable (1'b0), .win_valid (win_valid[1]), .win_real (win_real[1]),
-                              .win_odd_line (win_odd_line[1]), .win (win[1]));
-
-  eeu_plane u_plane_reference (.*, .win_valid (win_valid[0]), .win_real (win_real[0]),
-                               .win_odd_line (win_odd_line[0]), .win (win[0]), .plane_valid (plane_valid[0]),
-                               .width (width[0]), .justify (justify[0]), .tag (tag[0]),
-                               .trap_window (trap_window[0]));
-
-  eeu_plane u_plane_mutant (.*, .win_valid (win_valid[1]), .win_real (win_real[1]),
-                            .win_odd_line (win_odd_line[1]), .win (win[1]), .plane_valid (plane_valid[1]),
-                            .width (width[1]), .justify (justify[1]), .tag (tag[1]),
-                            .trap_window (trap_window[1]));
+  `MITER_PLANES
 
   // COLUMN -4 THROUGH THE WINDOW AND THE PLANE
   logic [WIN_COLS-1:0] first_column;                 // window columns that hold it
@@ -182,14 +115,7 @@ module plane_overlap_miter
   assign latest_real = win_valid[0] ? win_real[0] : before_window_real;
 
   // INPUT UNIT STATES
-  localparam logic [2:0] STATE_IDLE = 3'd0;
-  localparam logic [2:0] STATE_DROP = 3'd1;
-  localparam logic [2:0] STATE_LINE = 3'd2;
-  localparam logic [2:0] STATE_FILL = 3'd3;
-  localparam logic [2:0] STATE_BORDER_FIRST = 3'd4;
-  localparam logic [2:0] STATE_BORDER_SECOND = 3'd5;
-  localparam logic [2:0] STATE_HELD = 3'd6;
-  localparam logic [2:0] STATE_WAIT = 3'd7;
+  `MITER_INPUT_STATES
 
   logic                            line_open;
   logic                            between_lines;
@@ -212,27 +138,8 @@ module plane_overlap_miter
   assign delay_column = {column_3, column_2, column_1};
 
   always_comb begin
-    // Plane outputs
-    assert (plane_valid[0] == plane_valid[1]);
-    if (plane_valid[0]) begin
-      assert (transport_ok);
-    end
-    if (transport_ok) begin
-      assert (width[0] == width[1] && justify[0] == justify[1] && tag[0] == tag[1]
-              && trap_window[0] == trap_window[1]);
-    end
-
-    // Tone register
-    assert (u_plane_reference.u_tone.out_valid == u_plane_mutant.u_tone.out_valid);
-    if (u_plane_reference.u_tone.out_valid) begin
-      assert (out_ok);
-    end
-    if (out_ok) begin
-      assert (u_plane_reference.u_tone.width == u_plane_mutant.u_tone.width);
-      assert (u_plane_reference.u_tone.justify == u_plane_mutant.u_tone.justify);
-      assert (u_plane_reference.u_tone.out_tag == u_plane_mutant.u_tone.out_tag);
-      assert (u_plane_reference.u_tone.out_window == u_plane_mutant.u_tone.out_window);
-    end
+    // Plane outputs and tone register
+    `include "plane_checks.svh"
 
     // Held beat
     assert (u_plane_reference.u_tone.held_real == u_plane_mutant.u_tone.held_real);
@@ -248,10 +155,7 @@ module plane_overlap_miter
     end
 
     // Classifier and window delay
-    assert (u_plane_mutant.u_classify.valid_1 == valid_1);
-    assert (u_plane_mutant.u_classify.valid_2 == valid_2);
-    assert (u_plane_mutant.tag_valid == tag_valid);
-    assert (delay_stage[0][0][0] == valid_1 && delay_stage[0][1][0] == valid_2 && delay_stage[0][2][0] == tag_valid);
+    `include "delay_checks.svh"
     for (int stage = 0; stage < DELAY_WINDOW_TO_TONE; stage++) begin
       assert (delay_stage[0][stage][2:0] == delay_stage[1][stage][2:0]);
       if (!trap(delay_column[stage])) assert (delay_stage[0][stage] == delay_stage[1][stage]);
@@ -329,25 +233,14 @@ module plane_overlap_miter
     if (between_lines || u_input.state == STATE_BORDER_SECOND) assert (!beat_output);
     if (between_lines) assert (!u_reference.newest_output);
 
-    // Register settings
-    assert (line_beats >= BEAT_INDEX_BITS'(MIN_LINE_PIXELS / 2) && line_beats <= BEAT_INDEX_BITS'(MAX_LINE_PIXELS / 2));
-
-    // Open line
-    if (line_open || u_input.state == STATE_BORDER_FIRST) begin
-      assert (u_input.own_beats >= BEAT_INDEX_BITS'(MIN_LINE_PIXELS / 2)
-              && u_input.own_beats <= BEAT_INDEX_BITS'(MAX_LINE_PIXELS / 2));
-      assert (u_input.position_last == line_last);
-    end
+    // Register settings and open line
+    `include "line_checks.svh"
     if (line_open) begin
       assert (u_input.position > line_first && u_input.position <= line_last);
     end
 
     // Window registers
-    assert (u_reference.newest_output == u_mutant.newest_output);
-    assert (u_reference.newest_odd_line == u_mutant.newest_odd_line);
-    assert (u_reference.g_slot[0].slot_byte == u_mutant.g_slot[0].slot_byte);
-    assert (u_reference.g_slot[1].slot_byte == u_mutant.g_slot[1].slot_byte);
-    assert (u_reference.g_slot[2].slot_byte == u_mutant.g_slot[2].slot_byte);
+    `include "window_checks.svh"
     assert (u_reference.g_slot[3].slot_byte == u_mutant.g_slot[3].slot_byte);
     for (int row = 1; row <= ROWS_ABOVE; row++) begin
       for (int slot = 1; slot < OVERLAP_SLOTS; slot++) begin
