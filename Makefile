@@ -6,27 +6,32 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_DIR ?= build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The design file, constraints folder and flow configuration that the flow builds from. The 125 MHz grade
+# (flow/grade.mk) gives its own; revision A's are the defaults.
+DESIGN_FILE ?= design.json
+CONSTRAINTS_DIR ?= constraints
+FLOW_CONFIG ?= flow/config.mk
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE) 2>/dev/null)
 
 SOURCES = $(FLOW_DIR)/src
 STAMPS = $(FLOW_DIR)/stamps
 RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/eeu/base
 REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/eeu/base
-FLOW_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) $(wildcard flow/*)
+FLOW_INPUTS = $(RTL_FILES) $(wildcard $(CONSTRAINTS_DIR)/*.sdc) $(wildcard flow/*)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(abspath $(SOURCES)/flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(SOURCES)/$(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) \
 	NUM_CORES=$(NUM_CORES) \
 	EEU_RTL="$(addprefix $(abspath $(SOURCES))/,$(RTL_FILES))"
 
 # Files and config sections that each stage reads besides the previous stage's database.
 SYNTH_INPUTS = DESIGN SYNTHESIS flow/strict_sdc.tcl
-CONSTRAINT_INPUTS = constraints/eeu_flow.sdc constraints/eeu_common.sdc constraints/eeu_crossings.sdc
+CONSTRAINT_INPUTS = $(addprefix $(CONSTRAINTS_DIR)/,eeu_flow.sdc eeu_common.sdc eeu_crossings.sdc)
 FLOORPLAN_INPUTS = FLOORPLAN flow/scan.tcl flow/die.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/supply.tcl flow/lbuf.tcl flow/rows.tcl
 PLACE_INPUTS = PLACEMENT flow/placed.tcl
 DETAIL_PLACE_INPUTS = DETAILED_PLACEMENT flow/legalized.tcl flow/stage_report.tcl
-CTS_INPUTS = CLOCK_TREE flow/trunk.tcl flow/clocked.tcl flow/stage_report.tcl
+CTS_INPUTS = CLOCK_TREE flow/trunk.tcl flow/clocked.tcl flow/stage_report.tcl $(CTS_EXTRA_INPUTS)
 GRT_INPUTS = GLOBAL_ROUTE flow/route_layers.tcl flow/routed.tcl flow/stage_report.tcl flow/lbuf.tcl
 ROUTE_INPUTS = DETAILED_ROUTE
 
@@ -44,12 +49,15 @@ sources:
 
 # A stage digest changes only with its own config section or hook scripts. A changed digest
 # removes the stage's results, and the flow's own dependencies then rerun what follows. Section
-# names are written with underscores for spaces (CLOCK_TREE for the CLOCK TREE section).
+# names are written with underscores for spaces (CLOCK_TREE for the CLOCK TREE section), and a
+# section is read from flow/config.mk and then from FLOW_CONFIG where that is another file.
+CONFIG_FILES = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 define stage_digest
 	@mkdir -p $(STAMPS)
 	@for item in $(2); do \
 	  if [ -f $(SOURCES)/$$item ]; then cat $(SOURCES)/$$item; \
-	  else awk -v name="# $${item//_/ }" '$$0 == name {on = 1; next} /^# [A-Z ]+$$/ {on = 0} on' $(SOURCES)/flow/config.mk; fi; \
+	  else for config in $(CONFIG_FILES); do \
+	    awk -v name="# $${item//_/ }" '$$0 == name {on = 1; next} /^# [A-Z ]+$$/ {on = 0} on' $(SOURCES)/$$config; done; fi; \
 	done | sha256sum > $(STAMPS)/$(1).new
 	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
 	@if [ -f $(3) ] && [ $(STAMPS)/$(1) -nt $(3) ]; then echo "$(1) settings changed"; rm -f $(4); fi
@@ -206,9 +214,13 @@ CLOCK_ROW ?= clock-tree
 
 .PHONY: check-clock-tree-case
 
+CLOCK_SKEW_LIMIT ?=
+CLOCK_SDC ?= constraints/eeu_func.sdc
+
 check-clock-tree:
 	status=0; for corner in $(CLOCK_CORNERS); do \
 	  ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) CORNER=$$corner PENDING=$(CLOCK_PENDING) ROW=$(CLOCK_ROW) \
+	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) SDC=$(CLOCK_SDC) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
 

@@ -119,13 +119,48 @@ set tap_pins [dict create]
 foreach tap $taps {
   dict set tap_pins [$tap getName] [tap_sinks $tap]
 }
+# A layout may give in EEU_CLOCK_TAP_OFFSETS a table of each tap's offset in ns, the extracted mean
+# arrival of its sinks less the estimated one on an earlier layout of the same floorplan and trunk
+# (scripts/clock_tap_offsets.sh writes it). The taps are then balanced on the estimate plus that
+# offset, so on the arrival expected once extracted, and EEU_CLOCK_TAP_TARGET (ns) may lower the
+# target below the latest tap's mean.
+set tap_offsets {}
+set tap_target 0.0
+if {[info exists ::env(EEU_CLOCK_TAP_OFFSETS)] && $::env(EEU_CLOCK_TAP_OFFSETS) ne ""} {
+  set file [open $::env(EEU_CLOCK_TAP_OFFSETS)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-+]?[0-9]*\.?[0-9]+)\s*$} $line -> name offset]} {
+      error "unread line in $::env(EEU_CLOCK_TAP_OFFSETS): $line"
+    }
+    dict set tap_offsets $name $offset
+  }
+  close $file
+  foreach tap $taps {
+    if {![dict exists $tap_offsets [$tap getName]]} {
+      error "tap [$tap getName] has no offset in $::env(EEU_CLOCK_TAP_OFFSETS)"
+    }
+  }
+  if {[info exists ::env(EEU_CLOCK_TAP_TARGET)] && $::env(EEU_CLOCK_TAP_TARGET) ne ""} {
+    set tap_target $::env(EEU_CLOCK_TAP_TARGET)
+  }
+  puts "tap balance on the estimate plus the offsets of $::env(EEU_CLOCK_TAP_OFFSETS), target $tap_target ns below the latest"
+}
 set padded 0
 foreach round {1 2 3} {
   set means [dict create]
   foreach tap $taps {
     dict set means [$tap getName] [mean_arrival [dict get $tap_pins [$tap getName]]]
+    if {[dict size $tap_offsets]} {
+      dict set means [$tap getName] [expr {[dict get $means [$tap getName]] + [dict get $tap_offsets [$tap getName]]}]
+    }
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {[dict size $tap_offsets]} {
+    set latest [expr {$latest - $tap_target}]
+  }
   foreach tap $taps {
     set gap [expr {$latest - [dict get $means [$tap getName]]}]
     set count [expr {int(floor($gap / $::env(EEU_CLOCK_PAD_STEP) + 0.25))}]

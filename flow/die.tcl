@@ -40,6 +40,21 @@ set core_width [expr {round($core_area / $core_height / $site_width) * $site_wid
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# A layout that must drop into a given outline names it in EEU_DIE_SIZE (width and height in um), which
+# then replaces the derived one. The margins stay, and the core must come out in whole rows and sites.
+if {[info exists ::env(EEU_DIE_SIZE)] && $::env(EEU_DIE_SIZE) ne ""} {
+  lassign $::env(EEU_DIE_SIZE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  set sites [expr {$core_width / $site_width}]
+  set rows [expr {$core_height / $row_height}]
+  if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "outline $die_width x $die_height um leaves a core of $sites sites by $rows rows"
+  }
+  set core_width [expr {round($sites) * $site_width}]
+  set core_height [expr {round($rows) * $row_height}]
+}
+
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -1,7 +1,8 @@
 # SPEED GRADE EEU_G125
 # The 125 MHz grade carries revision B's function: its sources are the RTL, model and testbench of B step 2 (both
 # patches of eco/ on a copy), and its design file gives clk_pix 8.0 ns, which the bench runs at. The layout of the
-# grade is built later, in build/g125/flow, with the outline and pins of revision A.
+# grade is built in build/g125/flow by this Makefile's flow targets, with the grade's constraints (constraints/g125)
+# and flow configuration (flow/g125.mk), in the outline and with the pins of revision A.
 G125_DIR ?= build/g125
 G125_PERIOD ?= 8.0
 
@@ -10,7 +11,7 @@ G125_PERIOD ?= 8.0
 g125-sources: $(G125_DIR)/design.json
 
 $(G125_DIR)/design.json: $(REVISION_B_DIR)/step2/design.json flow/grade.mk
-	rm -rf $(G125_DIR)
+	rm -rf $(G125_DIR)/rtl $(G125_DIR)/model $(G125_DIR)/tb
 	mkdir -p $(G125_DIR)
 	cp -r $(REVISION_B_DIR)/step2/rtl $(REVISION_B_DIR)/step2/model $(REVISION_B_DIR)/step2/tb $(G125_DIR)/
 	python3 -c 'import json, sys; \
@@ -31,3 +32,61 @@ $(G125_DIR)/design.json: $(REVISION_B_DIR)/step2/design.json flow/grade.mk
 g125-bench: $(G125_DIR)/design.json
 	signoff run signoff/eeu_g125.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(G125_DIR)/signoff/function
+
+# THE GRADE'S LAYOUT
+# Any flow target of this Makefile, run for the grade as g125-TARGET (g125-place, g125-grt, g125-final and so on).
+G125_FLOW = $(MAKE) --no-print-directory FLOW_DIR=$(G125_DIR)/flow DESIGN_FILE=$(G125_DIR)/design.json \
+	CONSTRAINTS_DIR=constraints/g125 FLOW_CONFIG=flow/g125.mk CTS_EXTRA_INPUTS=flow/g125_clock_taps.txt
+G125_FLOW_TARGETS = synth floorplan place detail-place cts grt route final images final-image check-floorplan \
+	cell-classes check-trap-enables
+
+.PHONY: $(addprefix g125-,$(G125_FLOW_TARGETS))
+
+$(addprefix g125-,$(G125_FLOW_TARGETS)): g125-%: $(G125_DIR)/design.json
+	$(G125_FLOW) $*
+
+# OWN CHECKS ON THE GRADE
+# Revision A's scan shift, clock tree, spare, TopMetal2 and floorplan checks on the grade's final database,
+# extraction and GDS. The clock tree's skew target is 0.55 ns, the 0.6 ns limit less 0.05 ns of margin, and the
+# grade has no row in the pending list, so any figure over a target fails.
+G125_RESULTS = $(G125_DIR)/flow/results/ihp-sg13g2/eeu/base
+G125_SKEW_TARGET ?= 0.55
+
+.PHONY: g125-scan-shift g125-check-clock-tree g125-check-spares g125-check-topmetal2 g125-check-pins \
+	g125-check-pins-case g125-handoff
+
+g125-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(G125_RESULTS)/6_final.odb SCAN_WORK=$(G125_DIR)/scan_shift
+
+g125-check-clock-tree:
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$(G125_RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(G125_RESULTS)/6_final.spef CLOCK_ROW=clock-tree-g125 CLOCK_SKEW_LIMIT=$(G125_SKEW_TARGET) \
+	  CLOCK_SDC=constraints/g125/eeu_func.sdc
+
+g125-check-spares:
+	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(G125_RESULTS)/6_final.odb SPARES_REPORT=$(G125_DIR)/spares.rpt
+
+g125-check-topmetal2:
+	$(MAKE) --no-print-directory check-topmetal2 GDS=$(G125_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS AND PINS
+# The grade's views go to build/handoff/g125, from its own constraints. Its abstract must carry revision A's
+# pins: the same size, and every pin with its name, direction, use, layer and shapes.
+G125_HANDOFF = build/handoff/g125
+
+g125-handoff: g125-final
+	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(G125_RESULTS)/6_final.odb \
+	  HANDOFF_GDS=$(G125_RESULTS)/6_final.gds HANDOFF_OUT=$(G125_HANDOFF) HANDOFF_CONSTRAINTS=constraints/g125
+
+g125-check-pins:
+	python3 scripts/check_pins.py build/handoff/a/eeu.lef $(G125_HANDOFF)/eeu.lef
+
+# A copy of the grade's abstract with clk_pix moved by one Metal2 track must fail.
+g125-check-pins-case:
+	@mkdir -p $(G125_DIR)/cases
+	python3 tests/faults/pin_moved.py $(G125_HANDOFF)/eeu.lef $(G125_DIR)/cases/pin_moved.lef
+	@if python3 scripts/check_pins.py build/handoff/a/eeu.lef $(G125_DIR)/cases/pin_moved.lef \
+	  > $(G125_DIR)/cases/pin_moved.log; then \
+	  cat $(G125_DIR)/cases/pin_moved.log; echo "a moved pin passed, a failure was expected"; exit 1; fi
+	@grep -F "pin clk_pix: shapes differ" $(G125_DIR)/cases/pin_moved.log
+	@echo "a moved pin fails as expected"

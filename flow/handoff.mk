@@ -6,6 +6,7 @@
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_OUT ?= build/handoff/a
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_WORK = $(HANDOFF_OUT)/work
 
 # CORNERS
@@ -68,9 +69,11 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_ODB) scripts/handoff_layout.tcl
 
 # SDC
 # Each mode's constraints are read with every corner's parasitics loaded and written out resolved.
-$(HANDOFF_OUT)/eeu_%.sdc: constraints/eeu_%.sdc constraints/eeu_common.sdc constraints/eeu_crossings.sdc \
-  flow/strict_sdc.tcl scripts/handoff_sdc.tcl $(HANDOFF_ODB) $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/eeu_%.spef)
+$(HANDOFF_OUT)/eeu_%.sdc: $(HANDOFF_CONSTRAINTS)/eeu_%.sdc $(HANDOFF_CONSTRAINTS)/eeu_common.sdc \
+  $(HANDOFF_CONSTRAINTS)/eeu_crossings.sdc flow/strict_sdc.tcl scripts/handoff_sdc.tcl $(HANDOFF_ODB) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/eeu_%.spef)
 	$(call handoff_run,sdc_$*,MODE=$* ODB=$(HANDOFF_ODB) OUT=$(HANDOFF_OUT) CORNERS="$(HANDOFF_CORNERS)" \
+	  CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))") \
 	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$@)
 

@@ -1,7 +1,21 @@
 # Insertion delay and skew of clk_pix over every sink, SRAM clock pins included. The limits bind
-# at the slow corner, and the fast corner only gives its figures.
+# at the slow corner, and the fast corner only gives its figures. The specification's limits are
+# 3.0 ns and 0.6 ns; a layout with a tighter target gives it in INSERTION_LIMIT or SKEW_LIMIT (ns),
+# and its functional constraints in SDC (revision A's unless given).
 set insertion_limit 3.0
 set skew_limit 0.6
+set sdc constraints/eeu_func.sdc
+foreach {name variable} {INSERTION_LIMIT insertion_limit SKEW_LIMIT skew_limit SDC sdc} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
+foreach {name value} [list INSERTION_LIMIT $insertion_limit SKEW_LIMIT $skew_limit] {
+  if {![string is double -strict $value] || $value <= 0} {
+    puts "CLOCK TREE FAIL $name $value is not a time in ns"
+    exit 1
+  }
+}
 
 foreach name {ODB SPEF CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -35,7 +49,7 @@ read_liberty $platform/lib/sg13g2_stdcell_[dict get $corners $corner stdcell].li
 read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $corners $corner sram].lib
 read_db $::env(ODB)
 set ::clock_tree_built 1
-read_sdc constraints/eeu_func.sdc
+read_sdc $sdc
 
 # SCALED PARASITICS
 set scale [dict get $corners $corner capacitance]
@@ -84,6 +98,7 @@ set sorted [lsort -real -index 1 $arrivals]
 lassign [lindex $sorted 0] earliest_pin earliest
 lassign [lindex $sorted end] latest_pin insertion
 set skew [expr {$insertion - $earliest}]
+puts [format "limits: insertion %.3f ns, skew %.3f ns, constraints %s" $insertion_limit $skew_limit $sdc]
 puts [format "corner %s  sinks %d  earliest %.3f ns (%s)  latest %.3f ns (%s)  skew %.3f ns" \
   $corner [llength $sorted] $earliest $earliest_pin $insertion $latest_pin $skew]
 if {$corner ne "slow"} {

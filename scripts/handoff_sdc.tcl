@@ -14,5 +14,5 @@ foreach corner $::env(CORNERS) {
 # that register is chosen once for all three, so that one file serves each corner.
 source flow/strict_sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/eeu_$::env(MODE).sdc
+read_sdc $::env(CONSTRAINTS)/eeu_$::env(MODE).sdc
 write_sdc -no_timestamp $::env(OUT)/eeu_$::env(MODE).sdc

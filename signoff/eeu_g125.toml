@@ -20,6 +20,57 @@ timescale = "1ns/1ps"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# MODES
+# The grade's own constraints, with clk_pix at 8.0 ns and every maximum delay at 8.0 ns.
+[[mode]]
+name = "func"
+sdc = ["constraints/g125/eeu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/g125/eeu_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/g125/eeu_capture.sdc"]
+
+# Port budgets in the scan modes, which the specification leaves to the tester: the functional
+# budgets are kept, at the 40 ns scan period. The scan ports have 40% of the period (3.2 ns of the
+# 8.0 ns pixel period in the functional mode), except scan_in in capture, which no register captures there.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "m_vid_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 16.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -32,3 +83,41 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from clk_reg flops to clk_pix flops"
 
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_wdata", "u_reg_port.request_address"]
+to = ["u_regs.write_request", "u_regs.wdata", "u_regs.address"]
+reason = "request word held from the start of a request until its acknowledge, sampled behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held on the pixel side, sampled behind the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage_first", "u_reg_reset.stage_second"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released by its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_pix_reset.stage_first", "u_pix_reset.stage_second", "u_pixel_ready.stage_first", "u_pixel_ready.stage_second"]
+modes = ["func"]
+reason = "pixel reset, released by its own synchroniser and by the register clock's view of it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes the reset ports past their synchronisers; the tester holds them steady while it shifts and captures"
