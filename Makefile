@@ -243,35 +243,41 @@ SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-clock-tree-case che
 	check-eco-cells-case check-base-layers-case scan-shift-b check-clock-tree-b check-spares-b check-topmetal2-b
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 
-# The three sign-off runs (revision A and each B step) run side by side once both revisions are built, with
-# SIGNOFF_SIDE_JOBS threads each, since DRC takes most of each run (about 90 minutes with IHP's extra rules, 40 without). The own checks follow.
-# Memory bounds the threads (each run holds about 6.5 GB, and each DRC or LVS task 1 to 3 GB), sampled once a
-# minute on this 15-core, 47 GB machine: at 5 threads each, make signoff in r15 used up to 47 GB (with two
-# other runs beside it); at 3 each, make release in r16 peaked at 31.3 GB (main DRC rules only), and make
-# signoff from a fresh clone at commit 004de5b at 39.4 GB (main and extra rules). So both keep 3 threads a
-# run, 9 of the 15 cores, and starts 180 s apart. 4 each was not measured: one more DRC or LVS task a run
-# could take make signoff past 47 GB.
-SIGNOFF_RUNS = signoff-run+signoff-b-step1+signoff-b-step2
+# The four sign-off runs (revision A, each B step and the 125 MHz grade) run side by side once the layouts are
+# built, with SIGNOFF_SIDE_JOBS threads each and at most SIGNOFF_SIDE_LIMIT at once: the grade's run starts when
+# one of the first three ends. DRC takes most of each run (about 90 minutes with IHP's extra rules, 40 without).
+# The own checks follow.
+# Memory bounds the threads and the runs at once (each run holds about 6.5 GB, and each DRC or LVS task 1 to
+# 3 GB), sampled once a minute on this 15-core, 47 GB machine: at 5 threads each, make signoff in r15 used up to
+# 47 GB (with two other runs beside it); at 3 each, make release in r16 peaked at 31.3 GB (main DRC rules only),
+# and make signoff from a fresh clone at commit 004de5b at 39.4 GB (main and extra rules). So every run keeps 3
+# threads, 9 of the 15 cores, no more than three run at once, and they start 180 s apart. 4 threads each, or a
+# fourth run at once, was not measured: one more DRC or LVS task a run could take make signoff past 47 GB.
+SIGNOFF_RUNS = signoff-run+signoff-b-step1+signoff-b-step2+signoff-g125
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_SIDE_JOBS ?= 3
+SIGNOFF_SIDE_LIMIT ?= 3
 SIGNOFF_STAGGER ?= 180
 SIGNOFF_MEMORY_LOG ?= build/signoff/memory.csv
 
-# Revision A's flow and revision B's two steps are needed by all that follows ('!'): if one fails, the
-# summary lists the rest as not run.
-SIGNOFF_STEPS = final! revision-b-bench! revision-b! signoff-b-inputs! $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
+# Revision A's flow and the grade's run side by side, each on NUM_CORES threads. They and revision B's two steps
+# are needed by all that follows ('!'): if one fails, the summary lists the rest as not run. After the runs and
+# the own checks of each layout come the clock check on B step 1 and the proofs of the surviving mutants.
+SIGNOFF_STEPS = final+g125-final! revision-b-bench! revision-b! signoff-b-inputs! $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) \
+	$(G125_CHECKS) check-clock-tree-b-step1 mutant-proofs
 
 .PHONY: signoff release signoff-run bench-figures bench-figures-cases
 
 signoff:
 	SCAN_ODB=$(RESULTS)/6_final.odb SPARES_ODB=$(RESULTS)/6_final.odb SIDE_JOBS=$(SIGNOFF_SIDE_JOBS) \
-	  SIDE_STAGGER=$(SIGNOFF_STAGGER) MEMORY_LOG=$(SIGNOFF_MEMORY_LOG) bash scripts/signoff_checks.sh $(SIGNOFF_STEPS)
+	  SIDE_LIMIT=$(SIGNOFF_SIDE_LIMIT) SIDE_STAGGER=$(SIGNOFF_STAGGER) MEMORY_LOG=$(SIGNOFF_MEMORY_LOG) \
+	  bash scripts/signoff_checks.sh $(SIGNOFF_STEPS)
 
-# The release: make signoff with signoff's release bars on all three runs (nothing may be open, the
+# The release: make signoff with signoff's release bars on all four runs (nothing may be open, the
 # designs' own benches alone judge mutants and coverage, and the release-only faults are planted).
 # The release runs do not record: their record check compares each run with its row in runs/signoff.csv.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release B_SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release B_SIGNOFF_FLAGS=--release G125_SIGNOFF_FLAGS=--release
 
 # Every run empties its folder first, so the full run keeps its own, and its log lies beside it.
 # --record writes the run's figures to runs/signoff.csv. Only a SIGNOFF PASS verdict passes here.

@@ -112,13 +112,18 @@ signoff-b: signoff-b-step1 signoff-b-step2
 # OWN CHECKS ON REVISION B
 # The scan shift, clock tree, spare and TopMetal2 checks of revision A, run on step 2's final
 # database, extraction and GDS.
-.PHONY: scan-shift-b check-clock-tree-b check-spares-b check-topmetal2-b
+.PHONY: scan-shift-b check-clock-tree-b check-clock-tree-b-step1 check-spares-b check-topmetal2-b
 
 scan-shift-b: $(B_RESULTS)/step2/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$< SCAN_WORK=$(REVISION_B_DIR)/scan_shift
 
 check-clock-tree-b: $(B_RESULTS)/step2/6_final.odb
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$< CLOCK_SPEF=$(B_RESULTS)/step2/6_final.spef \
+	  CLOCK_ROW=clock-tree-b
+
+# Step 1 is a released layout of its own, with the same listed skew.
+check-clock-tree-b-step1: $(B_RESULTS)/step1/6_final.odb
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$< CLOCK_SPEF=$(B_RESULTS)/step1/6_final.spef \
 	  CLOCK_ROW=clock-tree-b
 
 check-spares-b: $(B_RESULTS)/step2/6_final.odb

@@ -78,7 +78,8 @@ g125-handoff: g125-final
 	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(G125_RESULTS)/6_final.odb \
 	  HANDOFF_GDS=$(G125_RESULTS)/6_final.gds HANDOFF_OUT=$(G125_HANDOFF) HANDOFF_CONSTRAINTS=constraints/g125
 
-g125-check-pins:
+# Revision A's abstract and the grade's, each written with the netlists and extraction beside it.
+g125-check-pins: g125-signoff-inputs
 	python3 scripts/check_pins.py build/handoff/a/eeu.lef $(G125_HANDOFF)/eeu.lef
 
 # A copy of the grade's abstract with clk_pix moved by one Metal2 track must fail.
@@ -90,3 +91,31 @@ g125-check-pins-case:
 	  cat $(G125_DIR)/cases/pin_moved.log; echo "a moved pin passed, a failure was expected"; exit 1; fi
 	@grep -F "pin clk_pix: shapes differ" $(G125_DIR)/cases/pin_moved.log
 	@echo "a moved pin fails as expected"
+
+# Throughput and latency of the grade's own bench runs, from its sign-off run, against its limits.
+g125-bench-figures:
+	LIMITS=signoff/eeu_g125.limits.toml bash scripts/bench_figures.sh $(G125_SIGNOFF_OUT)/bench
+
+# SIGN-OFF OF THE GRADE
+# One run in its own folder. It records its figures in runs/signoff.csv under its own name (eeu_g125) unless
+# G125_SIGNOFF_FLAGS says otherwise; make release gives --release.
+G125_SIGNOFF_OUT ?= build/signoff/g125
+G125_SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff-g125 g125-signoff-inputs g125-bench-figures
+
+# The layout, and the abstracts of revision A and the grade, which the planted moved pin needs.
+g125-signoff-inputs: g125-final
+	$(MAKE) --no-print-directory build/handoff/a/eeu.lef
+	$(MAKE) --no-print-directory $(G125_HANDOFF)/eeu.lef HANDOFF_ODB=$(G125_RESULTS)/6_final.odb \
+	  HANDOFF_GDS=$(G125_RESULTS)/6_final.gds HANDOFF_OUT=$(G125_HANDOFF) HANDOFF_CONSTRAINTS=constraints/g125
+
+signoff-g125: g125-signoff-inputs
+	@mkdir -p $(dir $(G125_SIGNOFF_OUT))
+	signoff run signoff/eeu_g125.toml -j $(SIGNOFF_JOBS) --out $(G125_SIGNOFF_OUT) $(G125_SIGNOFF_FLAGS) \
+	  2>&1 | tee $(G125_SIGNOFF_OUT).log
+	@tail -n 1 $(G125_SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "verdict: $$(tail -n 1 $(G125_SIGNOFF_OUT).log)"; exit 1; }
+
+# The grade's own checks, as make signoff runs them after the sign-off runs.
+G125_CHECKS = g125-scan-shift g125-check-clock-tree g125-check-floorplan g125-check-spares g125-check-topmetal2 \
+	g125-check-pins g125-check-pins-case g125-bench-figures

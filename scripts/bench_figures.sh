@@ -16,7 +16,8 @@ fail() {
 # The latencies are fixed figures, so an early output fails as well as a late one.
 latency_cycles=10
 line_end_latency_cycles=12
-limits="$(dirname "$0")/../signoff/eeu.limits.toml"
+# LIMITS names the limits file whose throughput goal applies (revision A's unless given).
+limits="${LIMITS:-$(dirname "$0")/../signoff/eeu.limits.toml}"
 min_rate=$(python3 -c '
 import sys, tomllib
 goals = tomllib.load(open(sys.argv[1], "rb")).get("goal", [])

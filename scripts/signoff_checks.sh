@@ -4,7 +4,9 @@
 # run and the summary lists them as 'not run'.
 # Targets joined by '+' run side by side, each with SIDE_JOBS threads for its sign-off run and its
 # output in build/signoff/<target>.out, shown once all of them have ended. They start SIDE_STAGGER
-# seconds apart. The summary gives each side-by-side run's verdict line.
+# seconds apart, and at most SIDE_LIMIT of them run at once (all of them unless given): the next
+# one starts when one ends. The summary gives each side-by-side run's verdict line. A group written
+# with a trailing '!' is needed by all that follow, like a single target.
 # A target that passes while printing a line 'NAME OPEN ...' (a miss listed in signoff/pending as a row of the
 # project's own) is counted as open, not as passed.
 # With MEMORY_LOG set, the machine's used memory (MB, from free) is written there once a minute,
@@ -56,24 +58,42 @@ for item in "$@"; do
     fi
     if [[ "$item" == *+* ]]; then
         IFS=+ read -r -a group <<< "$item"
+        limit=${SIDE_LIMIT:-${#group[@]}}
         mkdir -p build/signoff
-        pids=()
+        declare -A pid_of=() status_of=()
+        running=()
         for target in "${group[@]}"; do
-            echo "=== $target (side by side with the rest of $item)"
+            # While the limit is reached, wait for one of the running targets to end.
+            while [ "${#running[@]}" -ge "$limit" ]; do
+                wait -n -p ended "${running[@]}"
+                status_of[$ended]=$?
+                running=($(printf '%s\n' "${running[@]}" | grep -vx "$ended"))
+            done
+            echo "=== $target (side by side with the rest of $item, at most $limit at once) $(date -u +%H:%M:%S)"
             make --no-print-directory SIGNOFF_JOBS="${SIDE_JOBS:-4}" "$target" > "build/signoff/$target.out" 2>&1 &
-            pids+=($!)
+            pid_of[$target]=$!
+            running+=($!)
             # Runs that record write runs/signoff.csv as they end: starts apart keep the ends apart.
             sleep "${SIDE_STAGGER:-180}"
         done
-        for index in "${!group[@]}"; do
-            target=${group[$index]}
-            wait "${pids[$index]}"
-            status=$?
+        while [ "${#running[@]}" -gt 0 ]; do
+            wait -n -p ended "${running[@]}"
+            status_of[$ended]=$?
+            running=($(printf '%s\n' "${running[@]}" | grep -vx "$ended"))
+        done
+        group_failed=0
+        for target in "${group[@]}"; do
+            status=${status_of[${pid_of[$target]}]:-1}
             echo "=== $target: output"
             tail -n 40 "build/signoff/$target.out"
             verdict=$(grep -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' "build/signoff/$target.out" | tail -n 1)
             record "$status" "$target: ${verdict:-no verdict line}"
+            [ "$status" -eq 0 ] || group_failed=1
         done
+        if [ "$group_failed" -ne 0 ] && [ "$needed" -eq 1 ]; then
+            stopped=$item
+        fi
+        unset pid_of status_of
     else
         echo "=== $item"
         mkdir -p build/signoff

@@ -121,3 +121,42 @@ scheme = "other"
 from = ["rst_pix_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "test_mode takes the reset ports past their synchronisers; the tester holds them steady while it shifts and captures"
+
+# FAULTS
+# The own checks of the grade, each shown failing on a fault planted in a copy of its layout. The run gives each
+# fault one core, so every command runs its tools on one thread.
+[[fault]]
+name = "scan_lockup_removed"
+build = "ODB=build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/scan_no_lockup.tcl"
+command = "make g125-scan-shift NUM_CORES=1"
+says = "SCAN SHIFT FAIL"
+needs = ["build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "clock_delay_cell_leaf"
+build = "ODB=build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.odb SPEF=build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.spef openroad -no_init -no_splash -exit -threads 1 tests/faults/clock_delay_leaf.tcl"
+command = "make g125-check-clock-tree NUM_CORES=1"
+says = "CLOCK TREE FAIL"
+needs = ["build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.odb", "build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.spef"]
+
+[[fault]]
+name = "spare_far_cell"
+build = "ODB=build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/spare_far_cell.tcl"
+command = "make g125-check-spares"
+says = "um from the nearest spare cluster, over 150 um"
+needs = ["build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.odb"]
+
+[[fault]]
+name = "topmetal2_shape"
+build = "${PYTHON_EXE:-python3} tests/faults/topmetal2_shape.py build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.gds"
+command = "make g125-check-topmetal2"
+says = "TOPMETAL2 FAIL 134/0: 1 shapes"
+needs = ["build/g125/flow/results/ihp-sg13g2/eeu/base/6_final.gds"]
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/pin_moved.py build/handoff/g125/eeu.lef build/handoff/g125/eeu.lef"
+command = "python3 scripts/check_pins.py build/handoff/a/eeu.lef build/handoff/g125/eeu.lef"
+says = "PINS FAIL: 1 differences"
+needs = ["build/handoff/a/eeu.lef", "build/handoff/g125/eeu.lef"]
