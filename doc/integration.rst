@@ -167,3 +167,35 @@ Revision B differs from revision A in metal and via layers only:
 * ``STATUS.EARLY_START`` exists, and ``REVISION`` reads 0x0002.
 
 Software tells the two apart by ``REVISION`` alone.
+
+The 125 MHz grade
+=================
+
+The grade ``eeu_g125`` is revision B's function at a pixel clock of 125 MHz (8.0 ns), laid out anew for the chip of
+the faster printer. It drops into the place of the 117.5 MHz grade.
+
+Drop-in rules
+-------------
+
+* The outline is 3202.56 x 1924.02 um, as for revisions A and B.
+* Every pin keeps its name, direction, use, layer, shape and place, supply straps included. ``make g125-check-pins``
+  compares the grade's LEF abstract with revision A's and fails on any difference (``make g125-check-pins-case``
+  sees it fail on ``clk_pix`` moved by one track).
+* The power straps, their pitch and the free TopMetal2 are revision A's, so the chip's grid above the block stays.
+* Registers, ``REVISION`` (0x0002) and latency (10 cycles, 12 for a line's last beat) are revision B's; software
+  sees revision B.
+
+What differs for chip timing
+----------------------------
+
+* ``clk_pix`` runs at 8.0 ns. The block's port budgets stay in ns: 3.4 ns for the pixel inputs and ``s_axis_tready``,
+  4.25 ns for ``m_vid_*``, 9 ns each way on the register port, counted from the mean clock arrival at the block's
+  registers, so the halftoner and the wire to the video interface keep the same absolute budgets in a shorter
+  period.
+* The clock arrives later inside the block. On layout g02 (slow corner, sign-off's parasitics) the sinks see
+  ``clk_pix`` between 2.473 and 2.968 ns (skew 0.496 ns), against 2.184 to 2.795 ns in the 117.5 MHz grade. At the
+  fast corner the figures are 1.079 to 1.386 ns. The chip's clock balance must use the grade's own timing models.
+* The crossing bounds are one pixel period, 8.0 ns; the reset ports' bound as well. The scan ports have 3.2 ns
+  (40% of 8.0 ns) in functional mode; shift and capture stay at 40 ns.
+* The timing views are the grade's own: ``make g125-handoff`` writes them into ``build/handoff/g125`` in the same
+  form as revision A's, with the grade's mode constraints (``constraints/g125``).

@@ -440,3 +440,90 @@ cluster) and static IR drop (3%) are as for revision A.
 The grade's design file is made by ``make g125-sources`` from B step 2's sources, with ``clk_pix`` at 8.0 ns, and
 its configuration is ``signoff/eeu_g125.toml``. The testbench runs at every pixel period from 7.5 to 8.51 ns
 (``make bench-sweep``), and it is held fixed, with the model and both patches, while the grade is closed.
+
+Implementation of the grade
+---------------------------
+
+The grade is built by revision A's flow (``make g125-final`` into ``build/g125/flow``) with its own constraints
+(``constraints/g125``) and a configuration (``flow/g125.mk``) that takes revision A's and changes only what follows.
+Run g01 took the released flow as it was, to global route, to find what binds at 8.0 ns; run g02 is the grade as
+built now. Figures below name their run (``runs/``).
+
+================================ ========================================= ==============================================
+item                             change from the 117.5 MHz grade           reason
+================================ ========================================= ==============================================
+constraints                      own set by mode: ``clk_pix`` 8.0 ns,      the grade's period; the pixel port budgets
+                                 every crossing and reset bound 8.0 ns,    stay in ns (3.4 ns in, 4.25 ns out), the
+                                 scan ports 3.2 ns (40%) in ``func``       register port 9 ns, scan 40 ns
+outline                          given (3202.56 x 1924.02 um) instead of   drop-in: the same place in the chip; the core,
+                                 derived from the cell area                macro columns, channels and pins then come
+                                                                           out as revision A's, and the pins are checked
+                                                                           against revision A's abstract
+synthesis                        ABC targets 8.0 ns                        the grade's period
+clock tap balance                on the tree stage's estimate plus each    on revision A's release layout the taps'
+                                 tap's offset from extraction, to 0.05 ns  extracted means spread over 0.40 ns, since the
+                                 below the latest tap                      estimate puts the core taps 0.14 ns late and
+                                                                           the far northern channels up to 0.22 ns early;
+                                                                           the skew target is 0.55 ns
+tree-stage repair                keeps 0.1 ns of setup in hand             a margin over the placement estimate at the
+                                                                           shorter period
+RTL                              none beyond revision B's patches          no path class needs a change (g01, g02)
+================================ ========================================= ==============================================
+
+Floorplan, placement, the trunk, tree buffers, spare clusters, scan stitching, the power grid, global route and its
+repair are revision A's. Revision A's layout does not change: its flow takes the same code paths as before, which
+the release run checks by comparing every database with the released ones.
+
+What binds at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The record of the 117.5 MHz grade pointed at three classes: the input unit's position register to the eight address
+copies of the line-buffer controller, the SRAM read data to the retiming registers, and the trap decision, which
+revision B's suppression makes deeper. Their worst setup slack at the slow corner, with the grade's functional
+constraints, from ``scripts/path_classes.tcl``:
+
+=========================== ============================= =============================
+class                       g01, global-route parasitics  g02, extracted (as sign-off)
+=========================== ============================= =============================
+position to address copies  +0.255 ns                     +0.514 ns
+SRAM read to retiming       +0.419 ns                     +0.333 ns
+trap decision               +1.187 ns                     +1.145 ns
+other                       +0.035 ns (pixel input)       +0.411 ns
+=========================== ============================= =============================
+
+On revision A's release layout the same report gives +0.118 ns on global-route parasitics and +0.202 ns extracted
+for the position class at 8.51 ns, so global-route parasitics read every class 0.08 to 0.5 ns worse than sign-off.
+No class needed a change to the RTL or to the floorplan. The SRAM read class binds the grade: the macro's clock to
+``A_DOUT`` is fixed, and the retiming registers sit at the channel mouths beside their macro.
+
+Clock
+~~~~~
+
+The trunk, split and taps are revision A's. What changes is the target the taps are balanced to. The tree stage
+estimates clock wires with Metal5's resistance and 0.16 fF/um; on revision A's release layout that estimate was
+0.14 ns late for the core taps and up to 0.22 ns early for the far northern channels, so the taps, balanced on it,
+arrived over 0.40 ns once extracted (2.38 to 2.79 ns). For the grade, ``scripts/clock_tap_offsets.sh`` writes each
+tap's offset (extracted mean less estimated mean, slow corner, same database) from revision A's release layout into
+``flow/g125_clock_taps.txt``, and the tap balance adds it to the estimate. The taps are padded up to 0.05 ns below
+the latest one, which holds the latest sinks under the 3.0 ns limit.
+
+On g02, extracted and scaled as sign-off scales the slow corner, the clock arrives at 7,364 sinks (the 190 spare
+flops and the 16 SRAM clock pins among them) between 2.473 and 2.968 ns: a skew of 0.496 ns against the target of
+0.55 ns, and an insertion delay of 2.968 ns against the limit of 3.0 ns. At the fast corner the figures are
+1.079 to 1.386 ns (0.307 ns). The spare flops are balanced with the rest: the earliest sink is a spare flop at
+2.473 ns, and the latest is a working register of line buffer C3. The tap means of g02 span 2.67 to 2.90 ns, wider
+than the 0.12 ns expected, because the west channels' offsets grew (channel C1 from +0.11 to +0.25 ns) with the pads
+that the new balance put in front of them; an offset table from g02's own extraction would narrow them further.
+
+Hold and the post-route repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired as in revision A: delay cells ahead of the macro inputs, repair with 0.15 ns of margin at the tree
+stage and 0.05 ns at global route. On g02 sign-off finds hold met by +0.058 ns at the fast corner (a scan path from a
+spare flop into a window register) and setup by +0.333 ns at the slow corner, in every mode, with no router, DRC or
+antenna fault. A repair stage on the routed database would find nothing to repair, so the grade has none. The one
+tried on revision A (runs r11 and r12) rerouted the block and left min-area and spacing faults; the held-wiring
+route of the B stepping is the way to route such a change if a later layout needs one. Hold and delay cells take
+68,443 um2 on g02 against revision A's 60,474 um2 (4,190 cells, ``make cell-classes``): 13% more, nearly all of
+it added at the tree stage (4,180 cells there, against 3,682 on revision A). Which paths took the extra cells was
+not traced.

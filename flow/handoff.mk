@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # `make handoff` builds the views of revision A from this build folder's final database into
-# build/handoff/a, and those of revision B from step 2 of the B stepping into build/handoff/b.
+# build/handoff/a, those of revision B from step 2 of the B stepping into build/handoff/b, and those of the
+# 125 MHz grade from its own final database and constraints into build/handoff/g125.
 # `make handoff-views` builds one revision's views, revision A's unless HANDOFF_ODB, HANDOFF_GDS and
 # HANDOFF_OUT are given on the command line.
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
@@ -54,6 +55,7 @@ handoff: final
 	$(MAKE) --no-print-directory $(B_RESULTS)/step2/6_final.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_ODB=$(B_RESULTS)/step2/6_final.odb \
 	  HANDOFF_GDS=$(B_RESULTS)/step2/6_final.gds HANDOFF_OUT=build/handoff/b
+	$(MAKE) --no-print-directory g125-handoff
 
 handoff-views: $(HANDOFF_OUT)/manifest.txt
 
