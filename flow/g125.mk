@@ -25,5 +25,9 @@ export EEU_DIE_SIZE = 3202.56 1924.02
 export EEU_CLOCK_TAP_OFFSETS = $(DESIGN_DIR)/g125_clock_taps.txt
 export EEU_CLOCK_TAP_TARGET = 0.05
 
+# Clock gates are cloned by halving their registers' box (flow/trunk.tcl), so that no share of a gate
+# spreads across the core.
+export EEU_GATE_BISECT = 1
+
 # The tree stage's repair keeps 0.1 ns of setup in hand at the 8.0 ns period.
 export SETUP_SLACK_MARGIN = 0.1

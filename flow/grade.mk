@@ -23,6 +23,7 @@ $(G125_DIR)/design.json: $(REVISION_B_DIR)/step2/design.json flow/grade.mk
 	  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk_pix"]; \
 	  assert len(clocks) == 1, "no clk_pix in the design file"; \
 	  clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(sys.argv[4]); \
+	  design["flow"] = {"config": "flow/g125.mk", "sdc": ["constraints/g125/eeu_func.sdc"]}; \
 	  json.dump(design, open(sys.argv[5], "w"), indent=2)' \
 	  $(REVISION_B_DIR)/step2/design.json $(REVISION_B_DIR)/step2 $(G125_DIR) $(G125_PERIOD) $@.new
 	! grep -F '$(REVISION_B_DIR)/' $@.new
@@ -119,3 +120,10 @@ signoff-g125: g125-signoff-inputs
 # The grade's own checks, as make signoff runs them after the sign-off runs.
 G125_CHECKS = g125-scan-shift g125-check-clock-tree g125-check-floorplan g125-check-spares g125-check-topmetal2 \
 	g125-check-pins g125-check-pins-case g125-bench-figures
+
+# THE GRADE ALONE
+# Its layout to GDS, its sign-off run and its own checks, summarised like make signoff's steps.
+.PHONY: g125-signoff
+
+g125-signoff:
+	SIDE_JOBS=$(SIGNOFF_SIDE_JOBS) bash scripts/signoff_checks.sh g125-final! signoff-g125 $(G125_CHECKS)

@@ -68,6 +68,27 @@ proc reach {name from to net} {
 # for each gave gated branches of three and four levels.
 set span_limit [expr {round($::env(EEU_GATE_SPAN) * $dbu)}]
 set clones 0
+
+# Equal shares in order along one side can leave a share spread along the other: on the 125 MHz grade's
+# layout g02 one beat register of the input unit stood 1.1 mm west of the rest of its share, and its
+# leaf, driven from beside the others, reached it with a slew of 181 ps at the typical corner, over
+# the 150 ps that sign-off allows on a clock pin. With EEU_GATE_BISECT set to 1 a gate's registers are
+# instead halved along the longer side of their own box, again and again, until each share spans no
+# more than the gate span (width plus height).
+set bisect_gates [expr {[info exists ::env(EEU_GATE_BISECT)] && $::env(EEU_GATE_BISECT) eq "1"}]
+proc bisect_loads {loads span_limit} {
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] < 2 || $width + $height <= $span_limit} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [bisect_loads [lrange $loads 0 [expr {$half - 1}]] $span_limit] \
+    [bisect_loads [lrange $loads $half end] $span_limit]]
+}
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -93,8 +114,15 @@ foreach gate [$block getInsts] {
   }
   set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
   set size [expr {int(ceil(double([llength $loads]) / $parts))}]
-  for {set part 1} {$part < $parts} {incr part} {
-    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  set groups {}
+  for {set part 0} {$part < $parts} {incr part} {
+    lappend groups [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  }
+  if {$bisect_gates} {
+    set groups [bisect_loads $loads $span_limit]
+  }
+  for {set part 1} {$part < [llength $groups]} {incr part} {
+    set group [lindex $groups $part]
     if {![llength $group]} {
       continue
     }
