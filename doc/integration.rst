@@ -192,9 +192,9 @@ What differs for chip timing
   4.25 ns for ``m_vid_*``, 9 ns each way on the register port, counted from the mean clock arrival at the block's
   registers, so the halftoner and the wire to the video interface keep the same absolute budgets in a shorter
   period.
-* The clock arrives later inside the block. On layout g02 (slow corner, sign-off's parasitics) the sinks see
-  ``clk_pix`` between 2.473 and 2.968 ns (skew 0.496 ns), against 2.184 to 2.795 ns in the 117.5 MHz grade. At the
-  fast corner the figures are 1.079 to 1.386 ns. The chip's clock balance must use the grade's own timing models.
+* The clock arrives later inside the block. On layout g03 (slow corner, sign-off's parasitics) the sinks see
+  ``clk_pix`` between 2.361 and 2.905 ns (skew 0.544 ns), against 2.184 to 2.795 ns in the 117.5 MHz grade. At the
+  fast corner the figures are 1.025 to 1.354 ns. The chip's clock balance must use the grade's own timing models.
 * The crossing bounds are one pixel period, 8.0 ns; the reset ports' bound as well. The scan ports have 3.2 ns
   (40% of 8.0 ns) in functional mode; shift and capture stay at 40 ns.
 * The timing views are the grade's own: ``make g125-handoff`` writes them into ``build/handoff/g125`` in the same

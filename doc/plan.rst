@@ -446,8 +446,8 @@ Implementation of the grade
 
 The grade is built by revision A's flow (``make g125-final`` into ``build/g125/flow``) with its own constraints
 (``constraints/g125``) and a configuration (``flow/g125.mk``) that takes revision A's and changes only what follows.
-Run g01 took the released flow as it was, to global route, to find what binds at 8.0 ns; run g02 is the grade as
-built now. Figures below name their run (``runs/``).
+Run g01 took the released flow as it was, to global route, to find what binds at 8.0 ns; run g02 added the clock
+changes below and went to GDS; run g03, which adds the cloning of clock gates by halves, is the grade as built now. Figures below name their run (``runs/``).
 
 ================================ ========================================= ==============================================
 item                             change from the 117.5 MHz grade           reason
@@ -465,9 +465,13 @@ clock tap balance                on the tree stage's estimate plus each    on re
                                  below the latest tap                      estimate puts the core taps 0.14 ns late and
                                                                            the far northern channels up to 0.22 ns early;
                                                                            the skew target is 0.55 ns
+clock gate cloning               a gate's registers are halved along the   on g02 a share of the input unit's beat
+                                 longer side of their box until each       registers spread 1.1 mm in x, and a leaf
+                                 share spans 200 um at most                drove one of them with a slew of 181 ps at
+                                                                           the typical corner (sign-off allows 150 ps)
 tree-stage repair                keeps 0.1 ns of setup in hand             a margin over the placement estimate at the
                                                                            shorter period
-RTL                              none beyond revision B's patches          no path class needs a change (g01, g02)
+RTL                              none beyond revision B's patches          no path class needs a change (g01 to g03)
 ================================ ========================================= ==============================================
 
 Floorplan, placement, the trunk, tree buffers, spare clusters, scan stitching, the power grid, global route and its
@@ -483,18 +487,20 @@ revision B's suppression makes deeper. Their worst setup slack at the slow corne
 constraints, from ``scripts/path_classes.tcl``:
 
 =========================== ============================= =============================
-class                       g01, global-route parasitics  g02, extracted (as sign-off)
+class                       g01, global-route parasitics  g03, extracted (as sign-off)
 =========================== ============================= =============================
-position to address copies  +0.255 ns                     +0.514 ns
-SRAM read to retiming       +0.419 ns                     +0.333 ns
-trap decision               +1.187 ns                     +1.145 ns
-other                       +0.035 ns (pixel input)       +0.411 ns
+position to address copies  +0.255 ns                     +0.444 ns
+SRAM read to retiming       +0.419 ns                     +0.396 ns
+trap decision               +1.187 ns                     +1.101 ns
+other                       +0.035 ns (pixel input)       +0.270 ns (window index)
 =========================== ============================= =============================
 
 On revision A's release layout the same report gives +0.118 ns on global-route parasitics and +0.202 ns extracted
 for the position class at 8.51 ns, so global-route parasitics read every class 0.08 to 0.5 ns worse than sign-off.
-No class needed a change to the RTL or to the floorplan. The SRAM read class binds the grade: the macro's clock to
-``A_DOUT`` is fixed, and the retiming registers sit at the channel mouths beside their macro.
+No class needed a change to the RTL or to the floorplan. On g03 the worst path is the line-buffer controller's byte
+index copy of channel 4 (``u_lbuf_ctrl.g_channel[4].index_copy[1]``) into the Y plane's window register
+(``u_window_y.win[65]``) at +0.270 ns, so the grade's highest clock at the slow corner is 7.73 ns (129 MHz); the SRAM
+read class follows at +0.396 ns (its clock to ``A_DOUT`` is the macro's own).
 
 Clock
 ~~~~~
@@ -507,23 +513,29 @@ tap's offset (extracted mean less estimated mean, slow corner, same database) fr
 ``flow/g125_clock_taps.txt``, and the tap balance adds it to the estimate. The taps are padded up to 0.05 ns below
 the latest one, which holds the latest sinks under the 3.0 ns limit.
 
-On g02, extracted and scaled as sign-off scales the slow corner, the clock arrives at 7,364 sinks (the 190 spare
-flops and the 16 SRAM clock pins among them) between 2.473 and 2.968 ns: a skew of 0.496 ns against the target of
-0.55 ns, and an insertion delay of 2.968 ns against the limit of 3.0 ns. At the fast corner the figures are
-1.079 to 1.386 ns (0.307 ns). The spare flops are balanced with the rest: the earliest sink is a spare flop at
-2.473 ns, and the latest is a working register of line buffer C3. The tap means of g02 span 2.67 to 2.90 ns, wider
-than the 0.12 ns expected, because the west channels' offsets grew (channel C1 from +0.11 to +0.25 ns) with the pads
-that the new balance put in front of them; an offset table from g02's own extraction would narrow them further.
+On g02 (taps balanced this way, gates cloned as before), extracted and scaled as sign-off scales the slow corner,
+the clock reached 7,364 sinks between 2.473 and 2.968 ns: 0.496 ns of skew. The tap means spanned 2.67 to 2.90 ns,
+wider than the 0.12 ns expected, because the west channels' offsets grew (channel C1 from +0.11 to +0.25 ns) with
+the pads that the new balance put in front of them. Sign-off then failed g02 on the clock slew at two input
+registers (above), which the cloning by halves mended on g03.
+
+On g03 the clock reaches the 7,364 sinks (the 190 spare flops and the 16 SRAM clock pins among them) between 2.361
+and 2.905 ns at the slow corner: a skew of 0.544 ns against the target of 0.55 ns, and an insertion delay of
+2.905 ns against the limit of 3.0 ns. At the fast corner the figures are 1.025 to 1.354 ns (0.329 ns). The tap
+means span 2.68 to 2.84 ns. The earliest sink is a register of the register file (``u_regs/wdata[2]``), the latest
+a spare flop (``spare_123_flop``): the spare flops are clocked like the rest, and the skew covers them. The worst
+clock-pin slew at the typical corner is 100 ps. The skew meets its target by 6 ps only; an offset table from the
+grade's own extraction, in place of revision A's, is the next step to narrow the taps further.
 
 Hold and the post-route repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Hold is repaired as in revision A: delay cells ahead of the macro inputs, repair with 0.15 ns of margin at the tree
-stage and 0.05 ns at global route. On g02 sign-off finds hold met by +0.058 ns at the fast corner (a scan path from a
-spare flop into a window register) and setup by +0.333 ns at the slow corner, in every mode, with no router, DRC or
+stage and 0.05 ns at global route. On g03 sign-off finds hold met by +0.072 ns at the fast corner (a scan path from a
+spare flop into a window register) and setup by +0.270 ns at the slow corner, in every mode, with no router or
 antenna fault. A repair stage on the routed database would find nothing to repair, so the grade has none. The one
 tried on revision A (runs r11 and r12) rerouted the block and left min-area and spacing faults; the held-wiring
 route of the B stepping is the way to route such a change if a later layout needs one. Hold and delay cells take
-68,443 um2 on g02 against revision A's 60,474 um2 (4,190 cells, ``make cell-classes``): 13% more, nearly all of
-it added at the tree stage (4,180 cells there, against 3,682 on revision A). Which paths took the extra cells was
-not traced.
+67,675 um2 on g03 against revision A's 60,474 um2 (4,143 cells, ``make cell-classes``): 12% more, nearly all of it
+added at the tree stage (4,138 cells there, against 3,682 on revision A). Which paths took the extra cells was not
+traced.

@@ -2,6 +2,44 @@
 Semarang-EEU release notes
 ==========================
 
+Release 1.1, in preparation (not declared)
+==========================================
+
+Release 1.1 adds the 125 MHz grade ``eeu_g125``: revision B's function, laid out anew on all layers for a pixel
+clock of 8.0 ns, in revision A's outline and with revision A's pins. It is not declared yet: ``make release``, which
+now builds and signs off the grade beside revisions A and B, has not been run from a clean checkout. Revisions A and
+B are meant to stay unchanged: a rebuild of both with the flow of commit b261c11, which carries the grade's changes
+to the shared scripts, gave all 16 databases equal to the released ones (``make check-release-sha1``, 16 of 16).
+The gate cloning by halves came after that rebuild, behind a setting that revision A does not set; the release run
+compares the databases again.
+
+What changes
+------------
+
+* The grade's constraints by mode (``constraints/g125``: ``clk_pix`` 8.0 ns, every crossing and reset bound 8.0 ns,
+  the pixel port budgets in ns as before) and flow configuration (``flow/g125.mk``: revision A's outline given, ABC
+  at 8.0 ns, taps balanced on extraction offsets, clock gates cloned by halves, 0.1 ns of setup margin at the tree
+  stage). Revision A's flow takes the same code paths as before.
+* Targets ``g125-*`` for the grade's flow, its sign-off (``make signoff-g125``, ``make g125-signoff`` for the grade
+  alone), its own checks and its hand-off views (``make g125-handoff``, also in ``make handoff``).
+* ``make release`` builds the grade's layout beside revision A's, runs the grade's sign-off with ``--release`` when
+  one of the other three runs ends (at most three at once), its own checks (clock, spares, scan, TopMetal2,
+  floorplan, bench figures, pins against revision A), the clock check on B step 1 and ``make mutant-proofs``.
+* A pin check (``scripts/check_pins.py``) compares two LEF abstracts and fails on any difference of size, pin,
+  direction, use, layer or shape; its case moves ``clk_pix`` by one track.
+* The clock check takes a skew target (0.55 ns for the grade, the limit less 0.05 ns of margin) and the constraints
+  to time with.
+* ``scripts/path_classes.tcl`` reports the worst setup paths by class on any database of the flow, with the
+  placement estimate, global-route parasitics or the extraction scaled as sign-off scales it.
+
+The grade's layout
+------------------
+
+Run g03 (commit a39bc29, ``runs/g03_grade_gate_halves.rst``): setup +0.270 ns at the slow corner (highest clock
+7.73 ns), hold +0.072 ns at the fast corner, clock skew 0.544 ns and insertion 2.905 ns at the slow corner's
+parasitics, pins equal to revision A's. Runs g01 and g02 (``runs/``) found what binds at 8.0 ns and the clock slew
+fault that g03 mends.
+
 Release 1.0.2
 =============
 

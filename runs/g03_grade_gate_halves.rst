@@ -1,0 +1,70 @@
+=====================================================
+g03: the grade with clock gates cloned by halves
+=====================================================
+
+g03 (commit a39bc29) added to g02 the cloning of clock gates by halving the box of a gate's registers
+(``EEU_GATE_BISECT``). It reused g02's synthesis, floorplan and placement, whose inputs had not changed, and ran
+from the tree stage to GDS with ``make g125-final NUM_CORES=8`` in a build folder of its own (52 min 1 s, with
+g02's sign-off run beside it). Detailed routing ended with 0 violations. This is the grade's layout.
+
+Stages
+======
+
+============================ ============ ============ ============ ============================================
+stage                        setup, slow  hold, fast   cells        clk_pix latest / spread (stage's estimate)
+============================ ============ ============ ============ ============================================
+tree (4_1)                   +0.119 ns    +0.146 ns    40,409       3.100 / 0.650 ns
+global route (5_1)           +0.108 ns    +0.007 ns    40,722       3.372 / 0.759 ns
+============================ ============ ============ ============ ============================================
+
+84 clock gate clones (g02: 81) and 232 pad buffers ahead of the taps; the balance's third round expected tap means
+of 2.69 to 2.82 ns once extracted. Global route ended with no overflow.
+
+Clock
+=====
+
+``make g125-check-clock-tree`` (the flow's extraction scaled as sign-off scales it), passed:
+
+====== ======== ==================================== ================================================== =========
+corner sinks    earliest                             latest                                             skew
+====== ======== ==================================== ================================================== =========
+slow   7,364    2.361 ns (``u_regs/wdata[2]``)       2.905 ns (``spare_123_flop``)                      0.544 ns
+fast   7,364    1.025 ns (``u_regs/wdata[2]``)       1.354 ns (``u_lbuf_c1`` SRAM ``A_CLK``)            0.329 ns
+====== ======== ==================================== ================================================== =========
+
+Skew meets the target of 0.55 ns (by 6 ps) and the limit of 0.6 ns; insertion meets the 3.0 ns limit by 0.095 ns.
+The extracted tap means span 2.68 to 2.84 ns (g02: 2.67 to 2.90 ns); the offsets of channel C1's taps are again
+about +0.2 ns against revision A's +0.1 ns. The worst clock-pin slew at the typical corner is 100 ps
+(``spare_002_flop``), against 181 ps on g02.
+
+Timing
+======
+
+Sign-off's timing (the run below), worst slack of each kind:
+
+=================== ============= ==================================================================================
+kind                worst         path
+=================== ============= ==================================================================================
+setup, slow, func   +0.270 ns     ``u_lbuf_ctrl.g_channel[4].index_copy[1]`` to ``u_window_y.win[65]``
+hold, fast, all     +0.072 ns     ``spare_092_flop`` to the scan input of ``u_window_y.win[12]``
+recovery            +3.013 ns     ``u_pix_reset.stage_second`` to ``u_lbuf_m2.retimed_word[0]``
+removal             +0.278 ns     (fast) to ``u_lbuf_m3.retimed_word[63]``
+output setup        +2.037 ns     ``m_vid_data[19]``
+shift and capture   +3.389 ns     recovery from ``rst_pix_n``; setup +5.377 ns
+=================== ============= ==================================================================================
+
+By class (``scripts/path_classes.tcl`` on the extraction, the same figures as sign-off's): position to address
+copies +0.444 ns, SRAM read to retiming +0.396 ns (``u_lbuf_c3`` ``A_DOUT[9]``), trap decision +1.101 ns, the rest
++0.270 ns. The grade's highest pixel clock at the slow corner is 8.0 - 0.270 = 7.73 ns (129 MHz), limited by the
+byte index copy of the line-buffer controller into the Y plane's window.
+
+Own checks on g03
+=================
+
+All passed: scan shift and capture (8 chains of 925 or 926 cells, 0 wrong bits), spares (3.59% of cell area,
+worst cell 124.7 um from a cluster), TopMetal2 (nothing drawn), floorplan (0 failures), the pin check against
+revision A's abstract (153 pins and 403 shapes equal; also equal to release run r16's abstract of revision A) and
+its moved-pin case, which failed as it should.
+
+Cells (``make g125-cell-classes``), final: 40,754 cells and 845,177 um2; clock tree 3,295 cells and 76,042 um2; hold
+and delay 4,143 cells and 67,675 um2, against revision A's 60,474 um2.
