@@ -447,7 +447,8 @@ Implementation of the grade
 The grade is built by revision A's flow (``make g125-final`` into ``build/g125/flow``) with its own constraints
 (``constraints/g125``) and a configuration (``flow/g125.mk``) that takes revision A's and changes only what follows.
 Run g01 took the released flow as it was, to global route, to find what binds at 8.0 ns; run g02 added the clock
-changes below and went to GDS; run g03, which adds the cloning of clock gates by halves, is the grade as built now. Figures below name their run (``runs/``).
+changes below and went to GDS; run g03, which adds the cloning of clock gates by halves, is the grade as built now.
+Figures below name their run (``runs/``).
 
 ================================ ========================================= ==============================================
 item                             change from the 117.5 MHz grade           reason
@@ -500,7 +501,9 @@ for the position class at 8.51 ns, so global-route parasitics read every class 0
 No class needed a change to the RTL or to the floorplan. On g03 the worst path is the line-buffer controller's byte
 index copy of channel 4 (``u_lbuf_ctrl.g_channel[4].index_copy[1]``) into the Y plane's window register
 (``u_window_y.win[65]``) at +0.270 ns, so the grade's highest clock at the slow corner is 7.73 ns (129 MHz); the SRAM
-read class follows at +0.396 ns (its clock to ``A_DOUT`` is the macro's own).
+read class follows at +0.396 ns (its clock to ``A_DOUT`` is the macro's own). So neither a planned clock arrival at
+the macros and their retiming registers nor a new placement of the input unit and the line-buffer controller was
+needed, and the trap decision, with revision B's suppression in it, keeps over 1 ns.
 
 Clock
 ~~~~~

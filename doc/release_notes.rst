@@ -35,9 +35,10 @@ What changes
 The grade's layout
 ------------------
 
-Run g03 (commit a39bc29, ``runs/g03_grade_gate_halves.rst``): setup +0.270 ns at the slow corner (highest clock
-7.73 ns), hold +0.072 ns at the fast corner, clock skew 0.544 ns and insertion 2.905 ns at the slow corner's
-parasitics, pins equal to revision A's. Runs g01 and g02 (``runs/``) found what binds at 8.0 ns and the clock slew
+Run g03 (commit a39bc29, ``runs/g03_grade_gate_halves.rst``): SIGNOFF PASS for ``eeu_g125`` with ``--record``
+(30 checks; DRC 0 markers with the kit's main and extra rules, LVS clean), setup +0.270 ns at the slow corner
+(highest clock 7.73 ns), hold +0.072 ns at the fast corner, clock skew 0.544 ns and insertion 2.905 ns at the slow
+corner's parasitics, pins equal to revision A's, every own check passed. Runs g01 and g02 (``runs/``) found what binds at 8.0 ns and the clock slew
 fault that g03 mends.
 
 Release 1.0.2

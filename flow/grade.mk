@@ -127,3 +127,15 @@ G125_CHECKS = g125-scan-shift g125-check-clock-tree g125-check-floorplan g125-ch
 
 g125-signoff:
 	SIDE_JOBS=$(SIGNOFF_SIDE_JOBS) bash scripts/signoff_checks.sh g125-final! signoff-g125 $(G125_CHECKS)
+
+# Worst setup paths by class on the grade's final database, with the extraction scaled as sign-off scales the slow
+# corner (PATH_STAGE and PATH_PARASITICS give another stage: 5_1_grt with global_route, for instance).
+PATH_STAGE ?= 6_final
+PATH_PARASITICS ?= $(G125_RESULTS)/6_final.spef
+
+.PHONY: g125-path-classes
+
+g125-path-classes:
+	ODB=$(G125_RESULTS)/$(PATH_STAGE).odb SDC=constraints/g125/eeu_func.sdc PARASITICS=$(PATH_PARASITICS) \
+	  REPORT=$(G125_DIR)/path_classes_$(PATH_STAGE).rpt \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/path_classes.tcl

@@ -58,6 +58,29 @@ copies +0.444 ns, SRAM read to retiming +0.396 ns (``u_lbuf_c3`` ``A_DOUT[9]``),
 +0.270 ns. The grade's highest pixel clock at the slow corner is 8.0 - 0.270 = 7.73 ns (129 MHz), limited by the
 byte index copy of the line-buffer controller into the Y plane's window.
 
+Sign-off run
+============
+
+``make signoff-g125 SIGNOFF_JOBS=8`` (``signoff run signoff/eeu_g125.toml --record``) on this layout, at commit
+a39bc29 in the build folder of g03, 84 min 55 s::
+
+   SIGNOFF PASS eeu_g125: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+* DRC: 0 markers with 862 KLayout rules (the kit's main and extra rules, 82 min, the extra rules on one core); the
+  GDS holds every shape and cell of the database. LVS clean (10 of 10), SRAMs as the kit's black boxes.
+* ``clocks`` 24 of 24 (g02 failed here on the clock slew), ``slack`` 57 of 57, ``electrical`` 28 of 28, ``sdc`` 33
+  of 33 (every maximum delay 8.0 ns), ``constrained`` 26 of 26, ``exceptions`` 3 of 3, ``crossings`` 10 of 10.
+* Bench 16 of 16 at 8.0 ns, throughput 1.9991 pixels per clock, latency 10 and 12 cycles; coverage 99.7% of lines
+  and 99.6% of branches by the design's own bench; mutants 2 of 2 items (27 of 30, control 20 of 20); gate-level
+  simulation 24 of 24; equivalence and RTL checks pass.
+* Static IR drop 0.0667% (0.80 mV) on VDD and 0.0628% on VSS; power 53.64 mW on the workload at 8.0 ns (revision
+  A: 49.25 mW at 8.51 ns).
+* Faults 4 of 4 (clock delay cell at a leaf, far spare cell, TopMetal2 shape, moved pin; the removed lockup latch is
+  planted at a release only, and fails the grade's scan check as it should in a trial by hand:
+  ``SCAN SHIFT FAIL 3 checks``). Goals 10 of 10, outline 3202.56 x 1924.02 um.
+* The run wrote the grade's 17 figures to ``runs/signoff.csv``, against which the release run's record check will
+  compare.
+
 Own checks on g03
 =================
 

@@ -20,4 +20,4 @@ r16,1524844,make release from a clean checkout: GDS of A and both B steps and si
 r17,c92050b,make release from a clean checkout: GDS of A and both B steps and signoff --release of all three,8.51,+0.202 (signoff),0.00,+0.062 (signoff fast),0,0 markers (main rules; release leaves out the extra rules),833013 (final),40121 (final),release 1.0.2 run: SIGNOFF PASS with --release for eeu and eeu_b-step1/step2 (31 checks each; faults 7 of 7); bench runs at 7.5 to 8.51 ns; mutants 27/30 and control 20/20 each; own checks 20 pass and 2 open (clock skew 0.611 ns at the slow corner's parasitics on A and B; listed miss); 22 steps in 2 h 22 min; all 16 databases equal r16's by layout and by database; memory peak 29.1 GB
 g01,b261c11,eeu_g125 to global route (released flow; grade design and constraints),8.0,+0.035 (path classes; grt parasitics; func),0.00,+0.051 (flow fast),0,not run,836135 (grt),40229 (grt),first look at 8.0 ns: position to address +0.255; SRAM read +0.419; trap +1.187; pixel input to position +0.035; no class needs an RTL change; clock taps from revision A's extraction spread 0.40 ns
 g02,b261c11,eeu_g125 to GDS and full sign-off (--record),8.0,+0.333 (signoff),0.00,+0.058 (signoff fast),0,0 markers (main and extra rules),845236 (final),40738 (final),taps balanced on revision A's extraction offsets; skew 0.496 ns and insertion 2.968 ns at slow; SIGNOFF FAIL on clock slew 181 ps at two input registers (gate share spread 1.1 mm); row not kept in signoff.csv
-g03,a39bc29,eeu_g125 from the tree stage to GDS and full sign-off (--record),8.0,+0.270 (signoff),0.00,+0.072 (signoff fast),0,see record,845177 (final),40754 (final),clock gates cloned by halves; skew 0.544 ns and insertion 2.905 ns at slow; clock-pin slew 100 ps at typ; own checks pass; pins equal revision A's
+g03,a39bc29,eeu_g125 from the tree stage to GDS and full sign-off (--record),8.0,+0.270 (signoff),0.00,+0.072 (signoff fast),0,0 markers (main and extra rules),845177 (final),40754 (final),clock gates cloned by halves; skew 0.544 ns and insertion 2.905 ns at slow; clock-pin slew 100 ps at typ; own checks pass; pins equal revision A's; SIGNOFF PASS with --record (30 checks)

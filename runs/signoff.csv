@@ -50,3 +50,20 @@ eeu_b-step2,setup_slack_ns,0.074812
 eeu_b-step2,synth_cells,23788
 eeu_b-step2,timed_endpoints,70568
 eeu_b-step2,wire_length_um,2.85083e+06
+eeu_g125,bench_latency_cycles,10
+eeu_g125,bench_line_end_latency_cycles,12
+eeu_g125,bench_pixels_per_clock,1.9991
+eeu_g125,cell_area_um2,845177
+eeu_g125,core_area_um2,6.05082e+06
+eeu_g125,die_area_um2,6.16179e+06
+eeu_g125,die_aspect,1.66451
+eeu_g125,excepted_endpoints,29072
+eeu_g125,exceptions,15
+eeu_g125,hold_slack_ns,0.071782
+eeu_g125,max_delays_ns,8
+eeu_g125,period_ns,8
+eeu_g125,power_mw,53.6375
+eeu_g125,setup_slack_ns,0.269857
+eeu_g125,synth_cells,23788
+eeu_g125,timed_endpoints,70593
+eeu_g125,wire_length_um,2.79877e+06

@@ -5,7 +5,8 @@ two at a time over AXI4-Stream, keeps the four earlier lines of each plane in 16
 from its 5x5 window, thickens thin lines, trims solid interiors through programmable tables, traps the four planes
 against each other, and sends a pulse width and justification for every pixel. It is built in IHP SG13G2 for a
 117.5 MHz pixel clock, flat, as one level named `eeu`. Revision A is the full layout; revision B is its metal-only
-respin on the spare cells, which suppresses trapping into thin black lines and flags early line starts.
+respin on the spare cells, which suppresses trapping into thin black lines and flags early line starts. The 125 MHz
+grade `eeu_g125` is revision B's function laid out anew for a pixel clock of 8.0 ns in the same outline and pins.
 
 ![Routed layout of revision B, step 2, release run r15](runs/images/b02_final.png)
 
@@ -37,37 +38,64 @@ The release commit differs from r17's commit only in the records and documents, 
 (`doc/release_notes.rst`) hold 1.0.2, 1.0.1 (r16, the first release under signoff's release
 bars) and 1.0 (r15, the first sign-off of both revisions).
 
+## 125 MHz grade
+
+The grade `eeu_g125` is revision B's function laid out anew on all layers for a pixel clock of 8.0 ns (125 MHz),
+in revision A's outline and with revision A's pins, so that it drops into the same place in the chip. Its layout is
+run g03 (commit a39bc29, `runs/g03_grade_gate_halves.rst`), built by `make g125-final` with the grade's constraints
+(`constraints/g125`) and flow configuration (`flow/g125.mk`); `make signoff-g125` signs it off.
+
+* Sign-off: SIGNOFF PASS for `eeu_g125` with `--record` (30 checks passed; frozen, rebuilt, levels and record not applicable), on g03's layout at commit a39bc29, 85 minutes on 8 threads. Its figures are the grade's row in `runs/signoff.csv`. DRC found 0 markers with the kit's main and extra rules, LVS is clean, and the own checks pass: clock, scan shift and capture, spares, TopMetal2, floorplan, bench figures and pins against revision A.
+* Highest pixel clock at the slow corner: 8.0 ns less the worst setup slack of +0.270 ns, so 7.73 ns (129 MHz),
+  limited by the line-buffer controller's byte index copy of channel 4 into the Y plane's window register
+  (`u_lbuf_ctrl.g_channel[4].index_copy[1]` to `u_window_y.win[65]`). The SRAM read data into its retiming
+  registers follows at +0.396 ns and the position register into the address copies at +0.444 ns.
+* Clock at the slow corner's parasitics: skew 0.544 ns over all 7,364 sinks, spare flops and SRAM clock pins
+  included, against the grade's target of 0.55 ns (the 0.6 ns limit less 0.05 ns of margin); insertion 2.905 ns.
+  The taps are balanced on the tree stage's estimate plus offsets from revision A's extraction, and clock gates
+  are cloned by halves (`doc/plan.rst`, Speed grade eeu_g125).
+* Hold +0.072 ns at the fast corner, met by the repair at the tree and route stages; the grade has no repair stage
+  on the routed database, because there is nothing for it to repair. Hold and delay cells take 67,675 um2, against
+  revision A's 60,474 um2.
+* No RTL change beyond revision B's two patches: no path class needed one.
+
+Release 1.1, which declares the grade, is not declared: `make release` now builds and signs off all four layouts,
+and it has not yet been run from a clean checkout.
+
 ## Targets and results
 
 Figures are sign-off's unless the source says otherwise, from release run r17 (commit c92050b), which ran
 `make release`: signoff with `--release` on all three runs. Its databases are identical to r16's and r15's (global
-route aside in r15), and r15's to r14's (commit 258ea5e), so the records of r14 to r16 hold for it.
+route aside in r15), and r15's to r14's (commit 258ea5e), so the records of r14 to r16 hold for it. The 125 MHz
+grade's column is from its layout g03 (commit a39bc29) and that layout's sign-off run with `--record`; its limits
+are those of the first column but for the pixel clock (8.0 ns) and the skew target (0.55 ns, the limit less 0.05 ns
+of margin).
 
-| target | limit | revision A, r17 | revision B, r17 (step 2; step 1 where it differs) | source |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 31 checks, each step | sign-off |
-| pixel clock at slow, 1.08 V, 125 C, with OCV and 0.25 ns uncertainty | 8.51 ns | met, +0.202 ns worst setup (`func`) | met, +0.075 ns (step 1: +0.202 ns) | sign-off |
-| hold at slow and fast, every mode | 0 ns or more | met, +0.062 ns worst (fast) | met, +0.062 ns | sign-off |
-| scan shift and capture at 25 MHz | 40 ns | met, +3.84 ns setup | met, +3.83 ns | sign-off |
-| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | 1.9991 | sign-off bench |
-| latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, asserted in every bench run | 10 and 12 | sign-off bench, own check |
-| mutants caught / coverage | 85% (70% control) / 90% lines and branches | 90% (100% control) / 100%; every survivor proved equivalent | 90% (100% control) / 100%, by B's own bench alone | sign-off, own proofs |
-| utilization at placement start, outline | 50%, 5:3 (1.66 to 1.673) | 50.0%, 3202.56 x 1924.02 um, aspect 1.6645 | frozen, unchanged | sign-off |
-| cells | about 32,000 placed with spares | 32,801 as placement ends (spares included), 40,121 final | 40,121: no cell added, moved or removed | own count (`make cell-classes`, r14), sign-off frozen |
-| spare gates a change | at most 30 | | 14 (trap suppression), 25 (early start) | own count |
-| base layers against revision A | no difference | | none on 10 layers, both steps | own XOR |
-| equivalence to the RTL | proved | pass | pass, each step against its own patches | sign-off |
-| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.795 ns / **0.611 ns, over the limit** (listed miss), over 7,361 sinks | 2.796 ns / **0.611 ns, over** (step 1: 2.795 ns / 0.611 ns) | own check, sign-off's slow parasitics (r16's and r17's layouts) |
-| clock insertion / skew at fast | | 1.351 ns / 0.376 ns | 1.351 ns / 0.376 ns | own check, sign-off's fast parasitics |
-| slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | sign-off |
-| antennas | ratio 200 at most | 0 nets over | 0 nets over | sign-off |
-| routing | no router violation | pass | pass | sign-off |
-| DRC / LVS | clean | 0 markers with the kit's main rules (r16, r17, release); 0 with the main and extra rules (r15) / clean (SRAMs as the kit's black boxes) | the same, both steps | sign-off |
-| static IR drop | 3% per rail | 0.0665% (0.80 mV) | 0.0665% | sign-off |
-| power on the workload | | 49.25 mW | 49.26 mW | sign-off |
-| spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area (r14), 124.7 um worst | same cells, 124.7 um | own check |
-| scan | 8 chains, shift and capture | 8 chains of 925 or 926 cells, shift and capture with each clock pass | same | own check |
-| TopMetal2 | nothing drawn | nothing drawn | nothing drawn | own check |
+| target | limit | revision A, r17 | revision B, r17 (step 2; step 1 where it differs) | 125 MHz grade, g03 (commit a39bc29) | source |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 31 checks, each step | SIGNOFF PASS with `--record`, 30 checks (g03 at a39bc29); `--release` not yet run | sign-off |
+| pixel clock at slow, 1.08 V, 125 C, with OCV and 0.25 ns uncertainty | 8.51 ns | met, +0.202 ns worst setup (`func`) | met, +0.075 ns (step 1: +0.202 ns) | 8.0 ns: met, +0.270 ns (`func`); highest clock 7.73 ns | sign-off |
+| hold at slow and fast, every mode | 0 ns or more | met, +0.062 ns worst (fast) | met, +0.062 ns | met, +0.072 ns (fast) | sign-off |
+| scan shift and capture at 25 MHz | 40 ns | met, +3.84 ns setup | met, +3.83 ns | met, +3.39 ns (recovery; setup +5.38 ns) | sign-off |
+| throughput, pixels per clock per plane | 1.99 or more | 1.9991 (bench `workload`, 8 full lines) | 1.9991 | 1.9991 (bench `workload` at 8.0 ns) | sign-off bench |
+| latency, pin to pin | 10 cycles, 12 for a line's last beat | 10 and 12, asserted in every bench run | 10 and 12 | 10 and 12 (revision B's bench at 8.0 ns) | sign-off bench, own check |
+| mutants caught / coverage | 85% (70% control) / 90% lines and branches | 90% (100% control) / 100%; every survivor proved equivalent | 90% (100% control) / 100%, by B's own bench alone | 90% (100% control) / 99.7% lines, 99.6% branches (listed weakness) | sign-off, own proofs |
+| utilization at placement start, outline | 50%, 5:3 (1.66 to 1.673) | 50.0%, 3202.56 x 1924.02 um, aspect 1.6645 | frozen, unchanged | 50.0%, 3202.56 x 1924.02 um given (revision A's), aspect 1.6645 | sign-off |
+| cells | about 32,000 placed with spares | 32,801 as placement ends (spares included), 40,121 final | 40,121: no cell added, moved or removed | 32,889 as placement ends, 40,754 final | own count (`make cell-classes`, r14), sign-off frozen |
+| spare gates a change | at most 30 | | 14 (trap suppression), 25 (early start) |  | own count |
+| base layers against revision A | no difference | | none on 10 layers, both steps | new layout on all layers; pins equal to A's (153 pins, 403 shapes, own check) | own XOR |
+| equivalence to the RTL | proved | pass | pass, each step against its own patches | pass | sign-off |
+| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.795 ns / **0.611 ns, over the limit** (listed miss), over 7,361 sinks | 2.796 ns / **0.611 ns, over** (step 1: 2.795 ns / 0.611 ns) | 2.905 ns / 0.544 ns (target 0.55 ns), over 7,364 sinks | own check, sign-off's slow parasitics (r16's and r17's layouts) |
+| clock insertion / skew at fast | | 1.351 ns / 0.376 ns | 1.351 ns / 0.376 ns | 1.354 ns / 0.329 ns | own check, sign-off's fast parasitics |
+| slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | within every limit; clock pins 100 ps at most (typical) | sign-off |
+| antennas | ratio 200 at most | 0 nets over | 0 nets over | 0 nets over | sign-off |
+| routing | no router violation | pass | pass | pass | sign-off |
+| DRC / LVS | clean | 0 markers with the kit's main rules (r16, r17, release); 0 with the main and extra rules (r15) / clean (SRAMs as the kit's black boxes) | the same, both steps | 0 markers with the kit's main and extra rules (862 rules) / clean (SRAMs as the kit's black boxes) | sign-off |
+| static IR drop | 3% per rail | 0.0665% (0.80 mV) | 0.0665% | 0.0667% (0.80 mV) | sign-off |
+| power on the workload | | 49.25 mW | 49.26 mW | 53.64 mW at 8.0 ns | sign-off |
+| spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area (r14), 124.7 um worst | same cells, 124.7 um | 3.59% of the final cell area, 124.7 um worst | own check |
+| scan | 8 chains, shift and capture | 8 chains of 925 or 926 cells, shift and capture with each clock pass | same | 8 chains of 925 or 926 cells, shift and capture pass | own check |
+| TopMetal2 | nothing drawn | nothing drawn | nothing drawn | nothing drawn | own check |
 
 ## Status
 
@@ -112,7 +140,19 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
 * At the grade's 8.0 ns the bench reaches 99.7% of the lines and 99.6% of the branches: `ENABLE` cleared in the one
   cycle in which an early line start is held is not reached there (at 8.51 ns every run reaches 100%).
 
-Later work and weaknesses are listed in the run records, the newest first: `runs/r17_release.rst`, `runs/r16_release.rst`, `runs/r15_release.rst`,
+The 125 MHz grade has nothing listed in `signoff/pending`. Short of what we aimed for, or not yet shown:
+
+* Its skew meets the target of 0.55 ns by 6 ps (0.544 ns on g03). The taps are balanced on offsets from revision
+  A's extraction, while the grade's own extraction puts channel C1's taps about 0.1 ns later than those offsets
+  say; an offset table from the grade's own layout is the next step.
+* Hold and delay cells take 67,675 um2 on g03, 12% more than revision A's 60,474 um2, nearly all added at the tree
+  stage; which paths took them was not traced.
+* g03 was built from the tree stage on g02's synthesis, floorplan and placement, whose inputs are unchanged; the
+  grade has not yet been built from an empty build folder, which the release run does.
+* The grade keeps the bench's coverage gap at 8.0 ns (one branch, below).
+
+Later work and weaknesses are listed in the run records, the newest first: `runs/g03_grade_gate_halves.rst`,
+`runs/g02_grade_tap_offsets.rst`, `runs/g01_grade_first_look.rst`, `runs/r17_release.rst`, `runs/r16_release.rst`, `runs/r15_release.rst`,
 `runs/b02_held_patches.rst`, `runs/r14_full_signoff.rst`, `runs/b01_metal_eco.rst`, `runs/r11_routed_eco.rst`.
 
 ## B stepping
@@ -129,7 +169,7 @@ metal-only ECO is scripted in `eco/` on revision A's routed database, one step a
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
-| `constraints/` | SDC for the modes `func`, `shift` and `capture` |
+| `constraints/` | SDC for the modes `func`, `shift` and `capture`; the 125 MHz grade's in `constraints/g125/` |
 | `flow/` | OpenROAD-flow-scripts configuration, the project's hooks and the hand-off rules |
 | `eco/` | the B stepping: RTL patches and the metal-only ECO scripts |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
@@ -150,12 +190,18 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make test` | the landing checks: signoff lock, design, bench, mutants and coverage, the bench's latency and throughput figures, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
 | `make bench-sweep` | every run of revision A's bench and of both B steps' benches, with the B steps' extra run, at clk_pix 8.51, 8.25, 8.0, 7.75 and 7.5 ns (`BENCH_PERIODS`), built with Verilator as signoff builds the bench; first `scripts/clock_phase_bound.py` checks that the bench's clock-phase wait ends at every pixel period from 7.5 to 8.51 ns. 190 runs take about 2.5 minutes at 6 threads, and CI runs them after the landing checks. When bench edits move the context of the patches in `eco/`, `scripts/refresh_eco_patches.sh` writes them again |
 | `make final` | the flow to GDS into `build/flow` |
-| `make signoff` | `make final`; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record` and `signoff run signoff/eeu_b.toml --record` for each B step, side by side (`SIGNOFF_SIDE_JOBS` threads each); then the own checks: scan shift and capture, four-state simulation, clock insertion and skew (with its failing case of a missing row), floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, and scan shift, clock tree, spares and TopMetal2 on revision B. It fails unless every verdict is SIGNOFF PASS and every check passes; a check that passes with a miss listed in `signoff/pending` is counted as open in its summary. It took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run) |
-| `make release` | `make signoff` with signoff's release bars: all three sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. It took 2 hours 22 minutes from an empty build folder in r17 (65 minutes to revision A's GDS, 49 for the three sign-off runs at 3 threads each, 8 for the own checks) |
+| `make signoff` | revision A's flow and the grade's side by side; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record`, `signoff run signoff/eeu_b.toml --record` for each B step and `signoff run signoff/eeu_g125.toml --record`, at most three at once (`SIGNOFF_SIDE_LIMIT`) with `SIGNOFF_SIDE_JOBS` threads each, the grade's starting when one of the others ends; then the own checks: scan shift and capture, four-state simulation, clock insertion and skew (with its failing case of a missing row), floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, scan shift, clock tree, spares and TopMetal2 on revision B; the grade's scan shift, clock tree, floorplan, spares, TopMetal2, pins against revision A with their failing case, and bench figures; the clock check on B step 1; and `make mutant-proofs`. It fails unless every verdict is SIGNOFF PASS and every check passes; a check that passes with a miss listed in `signoff/pending` is counted as open in its summary. Before the grade it took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run); with the grade it has not been run |
+| `make release` | `make signoff` with signoff's release bars: all four sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. Without the grade it took 2 hours 22 minutes from an empty build folder in r17 (65 minutes to revision A's GDS, 49 for the three sign-off runs at 3 threads each, 8 for the own checks); with the grade it has not been run |
 | `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the released ones in `runs/release_sha1.txt`: the layout of each (the DEF that openroad writes, with the route guides at global route) and the database itself except at global route; `make check-release-sha1-case` sees it fail on one wrong hash, one moved cell and one moved route guide |
 | `make check-clock-tree` | `clk_pix` insertion delay and skew over every sink, SRAM clock pins included, with the flow's extraction scaled as sign-off scales it: limits at the slow corner, figures at the fast one. A figure over a limit fails unless `signoff/pending` lists it (then it is open), and a worse one fails; `make check-clock-tree-case` sees it fail without the row |
 | `make g125-sources`, `make g125-bench` | the 125 MHz grade's design file from B step 2's sources with `clk_pix` at 8.0 ns, and its function checks (`signoff run signoff/eeu_g125.toml --only lock,design,bench,coverage,mutants`) |
-| `make handoff` | the hand-off views of both revisions into `build/handoff/a` and `build/handoff/b`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
+| `make g125-final`, `make g125-TARGET` | the grade's layout into `build/g125/flow` with its own constraints and flow configuration; any flow target of the Makefile (`g125-place`, `g125-grt`, `g125-images`, `g125-check-floorplan`, `g125-cell-classes` and so on) runs for the grade as `g125-TARGET`. g03 took 52 minutes from the tree stage on 8 threads |
+| `make signoff-g125`, `make g125-signoff` | the grade's sign-off run (`signoff run signoff/eeu_g125.toml --record`, after its layout and the LEF abstracts of revision A and the grade); `make g125-signoff` runs the grade alone: its flow, sign-off and own checks, with a summary. g03's sign-off run took 85 minutes on 8 threads |
+| `make g125-scan-shift`, `g125-check-clock-tree`, `g125-check-spares`, `g125-check-topmetal2`, `g125-bench-figures` | revision A's own checks on the grade's layout; the clock check binds skew at the grade's target of 0.55 ns |
+| `make g125-check-pins`, `make g125-check-pins-case` | the grade's LEF abstract against revision A's (`scripts/check_pins.py`): size, and every pin's name, direction, use, layers and shapes; the case moves `clk_pix` by one track and must fail |
+| `make g125-path-classes` | the worst setup paths of the grade by class (position to address copies, SRAM read to retiming, trap decision, the rest) with the extraction scaled as sign-off scales the slow corner (`PATH_STAGE`, `PATH_PARASITICS` for another stage) |
+| `make g125-handoff` | the grade's hand-off views into `build/handoff/g125`, as `make handoff` writes revision A's |
+| `make handoff` | the hand-off views of both revisions and of the grade into `build/handoff/a`, `build/handoff/b` and `build/handoff/g125`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
 | `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 11, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys, as the note Equivalent mutants describes; about 20 minutes on one thread, most of it in the failing case of mutant 32's miter |
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
 | `make revision-b` | revision B's two ECO steps on revision A's final database, to GDS, with the spare count and the base-layer XOR |
