@@ -91,3 +91,11 @@ its moved-pin case, which failed as it should.
 
 Cells (``make g125-cell-classes``), final: 40,754 cells and 845,177 um2; clock tree 3,295 cells and 76,042 um2; hold
 and delay 4,143 cells and 67,675 um2, against revision A's 60,474 um2.
+
+Rebuild from an empty build folder
+==================================
+
+After the sign-off run, ``make g125-final NUM_CORES=8`` ran in a fresh clone at commit 670c743 with an empty build
+folder (70 min 25 s, with CI beside it). Its ``3_place``, ``4_cts``, ``5_1_grt``, ``5_2_route`` and ``6_final``
+databases have the same SHA-1 as g03's, and so do their DEF dumps (``scripts/layout_dump.tcl``). The two GDS files
+differ in their bytes; they were not compared further.

@@ -147,8 +147,10 @@ The 125 MHz grade has nothing listed in `signoff/pending`. Short of what we aime
   say; an offset table from the grade's own layout is the next step.
 * Hold and delay cells take 67,675 um2 on g03, 12% more than revision A's 60,474 um2, nearly all added at the tree
   stage; which paths took them was not traced.
-* g03 was built from the tree stage on g02's synthesis, floorplan and placement, whose inputs are unchanged; the
-  grade has not yet been built from an empty build folder, which the release run does.
+* g03 was built from the tree stage on g02's synthesis, floorplan and placement. A build of the grade alone from an
+  empty build folder, in a fresh clone at commit 670c743 (`make g125-final NUM_CORES=8`, 70 minutes), gave databases
+  equal to g03's, byte for byte, at placement, tree, global route, detailed route and final; the GDS files' bytes
+  differ and were not compared further.
 * The grade keeps the bench's coverage gap at 8.0 ns (one branch, below).
 
 Later work and weaknesses are listed in the run records, the newest first: `runs/g03_grade_gate_halves.rst`,
