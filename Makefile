@@ -203,6 +203,33 @@ cell-classes:
 	  grep -E '^(database|[0-9]_[a-z_]+\.odb)' $$log; \
 	done | tee $(FLOW_DIR)/cell_classes.rpt
 
+# Hold and delay cells of the final layout by the sinks that they delay: each cell's area is shared among the
+# cells at the end of its chain, by unit and pin class (SRAM pin, register, logic). Then, at the fast corner, each
+# SRAM's clock arrival against the registers that launch its write data, with the hold slack and data delay of its
+# A_DIN pins. The cases fail on a missing database.
+.PHONY: hold-cells hold-cells-case
+hold-cells:
+	@ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads 1 scripts/hold_cells_by_sink.tcl \
+	  > $(FLOW_DIR)/hold_cells.rpt || { cat $(FLOW_DIR)/hold_cells.rpt; exit 1; }
+	@grep -q '^total (hold and delay cells)' $(FLOW_DIR)/hold_cells.rpt || { cat $(FLOW_DIR)/hold_cells.rpt; exit 1; }
+	@grep -E '^(family|all units|total)' $(FLOW_DIR)/hold_cells.rpt; echo "table: $(FLOW_DIR)/hold_cells.rpt"
+	@ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(CONSTRAINTS_DIR)/eeu_func.sdc \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/sram_write_clock.tcl > $(FLOW_DIR)/sram_write_clock.log \
+	  || { grep -v STA-1010 $(FLOW_DIR)/sram_write_clock.log; exit 1; }
+	@grep -A17 '^macro ' $(FLOW_DIR)/sram_write_clock.log | tee $(FLOW_DIR)/sram_write_clock.rpt | grep -q '^mean of the macros' \
+	  || { grep -v STA-1010 $(FLOW_DIR)/sram_write_clock.log; exit 1; }
+	@cat $(FLOW_DIR)/sram_write_clock.rpt
+
+hold-cells-case:
+	@mkdir -p build/cases
+	@if ODB=build/cases/no_such.odb openroad -no_init -no_splash -exit -threads 1 scripts/hold_cells_by_sink.tcl \
+	  > build/cases/hold_cells_missing.log 2>&1; then cat build/cases/hold_cells_missing.log; echo "passed without a database"; exit 1; fi
+	@grep -F 'HOLD CELLS FAIL no readable database' build/cases/hold_cells_missing.log
+	@if ODB=build/cases/no_such.odb SPEF=build/cases/no_such.spef SDC=constraints/eeu_func.sdc openroad -no_init -no_splash \
+	  -exit -threads 1 scripts/sram_write_clock.tcl > build/cases/sram_write_clock_missing.log 2>&1; then \
+	  cat build/cases/sram_write_clock_missing.log; echo "passed without a database"; exit 1; fi
+	@grep -F 'SRAM WRITE CLOCK FAIL ODB is not set or not readable' build/cases/sram_write_clock_missing.log
+
 # The clock tree is timed on the flow's extraction scaled to each corner as sign-off scales it. The
 # limits bind at the slow corner, where a released figure over its limit is listed in CLOCK_PENDING
 # as CLOCK_ROW-insertion or CLOCK_ROW-skew. The fast corner gives its figures only.

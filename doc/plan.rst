@@ -540,5 +540,31 @@ antenna fault. A repair stage on the routed database would find nothing to repai
 tried on revision A (runs r11 and r12) rerouted the block and left min-area and spacing faults; the held-wiring
 route of the B stepping is the way to route such a change if a later layout needs one. Hold and delay cells take
 67,675 um2 on g03 against revision A's 60,474 um2 (4,143 cells, ``make cell-classes``): 12% more, nearly all of it
-added at the tree stage (4,138 cells there, against 3,682 on revision A). Which paths took the extra cells was not
-traced.
+added at the tree stage (4,138 cells there, against 3,682 on revision A). ``make hold-cells`` shares each hold or
+delay cell's area among the cells at the end of its chain. On revision A's release layout (r17) and on g03:
+
+====================================== ============== ============= ==========
+sinks                                  revision A um2 grade g03 um2 difference
+====================================== ============== ============= ==========
+SRAM ``A_DIN``, 16 macros              30,547         34,377        +3,830
+SRAM ``A_ADDR``                        4,703          4,703         0
+SRAM ``A_MEN``, ``A_WEN``, ``A_REN``   817            817           0
+line-buffer registers                  13,028         15,099        +2,071
+plane registers and logic              4,202          6,028         +1,826
+window registers                       3,522          3,369         -153
+other registers and logic              3,655          3,282         -373
+total                                  60,474         67,675        +7,201
+====================================== ============== ============= ==========
+
+Each family's sum is rounded to 1 um2, and "other" is the total less the rows above it. So half of the increase
+delays the SRAMs' write data, and the rest the line buffers' and planes' own registers; the SRAM address and control
+pins take the same delay cells on both layouts.
+
+The same target then times each SRAM's ``A_DIN`` pins at the fast corner, where hold binds, with the flow's
+extraction scaled as sign-off scales it. Over the 1,024 pins, the SRAM clock arrives 0.136 ns after the clock of the
+registers that launch the write data on revision A (mean of the macros), and 0.154 ns after it on g03: 18 ps more.
+The mean hold slack at those pins is +0.255 ns on revision A and +0.330 ns on g03, and the data delay from the
+launching clock pin 0.765 and 0.857 ns. So the grade's extra delay cells at the SRAMs buy 75 ps more hold margin
+than revision A has, not a larger need; the least mean slack of a macro is +0.152 ns on A and +0.142 ns on g03.
+Where the extra margin comes from was not traced (one candidate: the tree stage's hold repair times the estimated
+clock, on which the grade's taps are balanced with their offsets), and the cells were not recovered.

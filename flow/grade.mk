@@ -39,7 +39,7 @@ g125-bench: $(G125_DIR)/design.json
 G125_FLOW = $(MAKE) --no-print-directory FLOW_DIR=$(G125_DIR)/flow DESIGN_FILE=$(G125_DIR)/design.json \
 	CONSTRAINTS_DIR=constraints/g125 FLOW_CONFIG=flow/g125.mk CTS_EXTRA_INPUTS=flow/g125_clock_taps.txt
 G125_FLOW_TARGETS = synth floorplan place detail-place cts grt route final images final-image check-floorplan \
-	cell-classes check-trap-enables
+	cell-classes hold-cells check-trap-enables
 
 .PHONY: $(addprefix g125-,$(G125_FLOW_TARGETS))
 

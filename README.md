@@ -146,7 +146,11 @@ The 125 MHz grade has nothing listed in `signoff/pending`. Short of what we aime
   A's extraction, while the grade's own extraction puts channel C1's taps about 0.1 ns later than those offsets
   say; an offset table from the grade's own layout is the next step.
 * Hold and delay cells take 67,675 um2 on g03, 12% more than revision A's 60,474 um2, nearly all added at the tree
-  stage; which paths took them was not traced.
+  stage. `make hold-cells` puts 3,830 um2 of the increase on the SRAMs' write data and the rest on the line buffers'
+  and planes' registers. At the fast corner the SRAM clock arrives only 18 ps later against its write-data registers
+  than on revision A, while the mean hold slack at those pins is +0.330 ns against A's +0.255 ns: the extra cells are
+  margin, not need. Where it comes from was not traced, and the cells were not recovered (`doc/plan.rst`, Hold and
+  the post-route repair).
 * g03 was built from the tree stage on g02's synthesis, floorplan and placement. A build of the grade alone from an
   empty build folder, in a fresh clone at commit 670c743 (`make g125-final NUM_CORES=8`, 70 minutes), gave databases
   equal to g03's, byte for byte, at placement, tree, global route, detailed route and final; the GDS files' bytes
@@ -208,5 +212,6 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
 | `make revision-b` | revision B's two ECO steps on revision A's final database, to GDS, with the spare count and the base-layer XOR |
 | `make cell-classes` | cells and area by class at placement, after the tree and final |
+| `make hold-cells`, `make g125-hold-cells` | the final layout's hold and delay cells by the sinks that they delay (unit and pin class, `scripts/hold_cells_by_sink.tcl`), and each SRAM's clock arrival at the fast corner against the registers that launch its write data, with the hold slack and data delay at its `A_DIN` pins (`scripts/sram_write_clock.tcl`); `make hold-cells-case` sees both fail without a database |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
