@@ -277,7 +277,9 @@ BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 # Memory bounds the threads and the runs at once (each run holds about 6.5 GB, and each DRC or LVS task 1 to
 # 3 GB), sampled once a minute on this 15-core, 47 GB machine: at 5 threads each, make signoff in r15 used up to
 # 47 GB (with two other runs beside it); at 3 each, make release in r16 peaked at 31.3 GB (main DRC rules only),
-# and make signoff from a fresh clone at commit 004de5b at 39.4 GB (main and extra rules). So every run keeps 3
+# and make signoff from a fresh clone at commit 004de5b at 39.4 GB (main and extra rules). With the grade's run as
+# the fourth, started when one of the others ended, make release in r18 peaked at 30.0 GB (29,966 MB, while A's
+# and both B steps' runs ran together; under 17 GB with the grade's run and two others). So every run keeps 3
 # threads, 9 of the 15 cores, no more than three run at once, and they start 180 s apart. 4 threads each, or a
 # fourth run at once, was not measured: one more DRC or LVS task a run could take make signoff past 47 GB.
 SIGNOFF_RUNS = signoff-run+signoff-b-step1+signoff-b-step2+signoff-g125
