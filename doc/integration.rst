@@ -198,4 +198,6 @@ What differs for chip timing
 * The crossing bounds are one pixel period, 8.0 ns; the reset ports' bound as well. The scan ports have 3.2 ns
   (40% of 8.0 ns) in functional mode; shift and capture stay at 40 ns.
 * The timing views are the grade's own: ``make g125-handoff`` writes them into ``build/handoff/g125`` in the same
-  form as revision A's, with the grade's mode constraints (``constraints/g125``).
+  form as revision A's, with the grade's mode constraints (``constraints/g125``). Release 1.1's views were written
+  from g03's database, which release run r18 rebuilt byte for byte, and read back; their manifest (bytes and
+  SHA-256 prefix of each file) is in r18's record.

@@ -523,12 +523,15 @@ the pads that the new balance put in front of them. Sign-off then failed g02 on 
 registers (above), which the cloning by halves mended on g03.
 
 On g03 the clock reaches the 7,364 sinks (the 190 spare flops and the 16 SRAM clock pins among them) between 2.361
-and 2.905 ns at the slow corner: a skew of 0.544 ns against the target of 0.55 ns, and an insertion delay of
-2.905 ns against the limit of 3.0 ns. At the fast corner the figures are 1.025 to 1.354 ns (0.329 ns). The tap
-means span 2.68 to 2.84 ns. The earliest sink is a register of the register file (``u_regs/wdata[2]``), the latest
-a spare flop (``spare_123_flop``): the spare flops are clocked like the rest, and the skew covers them. The worst
-clock-pin slew at the typical corner is 100 ps. The skew meets its target by 6 ps only; an offset table from the
-grade's own extraction, in place of revision A's, is the next step to narrow the taps further.
+and 2.905 ns at the slow corner: a skew of 0.544 ns against the target of 0.55 ns, and an insertion delay of 2.905
+ns against the limit of 3.0 ns. At the fast corner the figures are 1.025 to 1.354 ns (0.329 ns). The tap means span
+2.68 to 2.84 ns. The earliest sink is a register of the register file (``u_regs/wdata[2]``), the latest a spare flop
+(``spare_123_flop``): the spare flops are clocked like the rest, and the skew covers them. The worst clock-pin slew
+at the typical corner is 100 ps. The skew meets its target by 6 ps only. A trial (g04) balanced the taps on offsets
+from the grade's own extraction instead of revision A's: the tap means narrowed from 0.169 to 0.145 ns, but the skew
+only to 0.534 ns, and setup lost 42 ps, so it was not kept. The skew's ends lie inside taps: the earliest sink is
+0.38 ns before the mean of its gated tap (``clkbuf_core_south_0_gates``, 400 sinks from 2.361 to 2.858 ns), so a
+wider margin needs that branch balanced within its tap.
 
 Hold and the post-route repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,16 +2,15 @@
 Semarang-EEU release notes
 ==========================
 
-Release 1.1, in preparation (not declared)
-==========================================
+Release 1.1
+===========
 
 Release 1.1 adds the 125 MHz grade ``eeu_g125``: revision B's function, laid out anew on all layers for a pixel
-clock of 8.0 ns, in revision A's outline and with revision A's pins. It is not declared yet: ``make release``, which
-now builds and signs off the grade beside revisions A and B, has not been run from a clean checkout. Revisions A and
-B are meant to stay unchanged: a rebuild of both with the flow of commit b261c11, which carries the grade's changes
-to the shared scripts, gave all 16 databases equal to the released ones (``make check-release-sha1``, 16 of 16).
-The gate cloning by halves came after that rebuild, behind a setting that revision A does not set; the release run
-compares the databases again.
+clock of 8.0 ns, in revision A's outline and with revision A's pins. Revisions A and B do not change. The figures
+come from release run r18 (``runs/r18_release.rst``), which ran ``make release`` once at commit 0ee0ef8 in a fresh
+clone with an empty build folder. The release commit differs from 0ee0ef8 only in the records and documents and in
+the report targets ``make hold-cells`` and ``make g125-hold-cells`` with their two scripts, which ``make release``
+does not run.
 
 What changes
 ------------
@@ -35,11 +34,49 @@ What changes
 The grade's layout
 ------------------
 
-Run g03 (commit a39bc29, ``runs/g03_grade_gate_halves.rst``): SIGNOFF PASS for ``eeu_g125`` with ``--record``
-(30 checks; DRC 0 markers with the kit's main and extra rules, LVS clean), setup +0.270 ns at the slow corner
+Run g03 (commit a39bc29, ``runs/g03_grade_gate_halves.rst``), which r18 rebuilt byte for byte: SIGNOFF PASS for
+``eeu_g125`` with ``--release`` (r18, 31 checks; DRC 0 markers with the kit's main rules) and with ``--record``
+(g03, 30 checks; DRC 0 markers with the kit's main and extra rules), LVS clean, setup +0.270 ns at the slow corner
 (highest clock 7.73 ns), hold +0.072 ns at the fast corner, clock skew 0.544 ns and insertion 2.905 ns at the slow
-corner's parasitics, pins equal to revision A's, every own check passed. Runs g01 and g02 (``runs/``) found what binds at 8.0 ns and the clock slew
-fault that g03 mends.
+corner's parasitics, pins equal to revision A's, every own check passed. Runs g01 and g02 (``runs/``) found what
+binds at 8.0 ns and the clock slew fault that g03 mends; the trial g04 showed that the grade's own tap offsets gain
+10 ps of skew only, and was not kept. Its hand-off views (``make g125-handoff``) were written from g03's database
+and read back; their manifest is in r18's record.
+
+What was run
+------------
+
+========================================= ==============================================================================
+command                                   result
+========================================= ==============================================================================
+``make release`` (r18)                    ``sign-off steps: 31 passed, 3 open (listed in signoff/pending), 0 failed, 0
+                                          not run`` in 3 hours 49 minutes; the three open steps are the clock checks of
+                                          A and of B steps 2 and 1 at 0.611 ns of skew
+sign-off runs, ``--release``              SIGNOFF PASS for ``eeu``, ``eeu_b-step1``, ``eeu_b-step2`` and ``eeu_g125``,
+                                          31 checks each; 19 of 19 figures equal to ``runs/signoff.csv`` in each; DRC
+                                          0 markers with the kit's main rules; the grade's five faults caught
+the grade's own checks (r18)              scan shift, clock (0.544 ns against 0.55 ns), floorplan, spares, TopMetal2,
+                                          pins against revision A and their failing case, bench figures: all pass
+mutants and coverage                      27 of 30 and control 20 of 20 in all four runs; coverage 100% on A and B,
+                                          99.7% of lines and 99.6% of branches on the grade at 8.0 ns
+``make mutant-proofs`` (in r18)           11 of 11 proofs and failing cases with their expected result
+``make check-release-sha1`` on r18        16 of 16 databases equal the release's
+``make g125-handoff`` (g03's database)    every view written and read back (outside r18)
+CI (``.ci/run``), clean clone             CI_RESULT
+========================================= ==============================================================================
+
+What stays open
+---------------
+
+* Clock skew at the slow corner is 0.611 ns on revision A and both B steps, over the 0.6 ns limit by 0.011 ns
+  (listed since 1.0.2; the layouts are kept).
+* The grade meets its skew target of 0.55 ns by 6 ps. Its two ends lie inside taps (g04), so a wider margin needs
+  the early gated branch of the register file balanced within its tap.
+* Hold and delay cells take 67,675 um2 on the grade, 12% over revision A: half at the SRAMs' write data, the rest
+  at line-buffer and plane registers (``make hold-cells``), as hold margin beyond revision A's rather than need. They
+  were not recovered.
+* At 8.0 ns the grade's bench misses one branch of the input unit (99.6% of branches); the bench is locked.
+* Every item listed under 1.0.2 and before stands.
 
 Release 1.0.2
 =============

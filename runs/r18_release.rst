@@ -12,7 +12,47 @@ change is the grade ``eeu_g125``; revisions A and B are meant to be unchanged.
 Result
 ======
 
-SUMMARY
+``sign-off steps: 31 passed, 3 open (listed in signoff/pending), 0 failed, 0 not run``, exit 0, 3 hours
+49 minutes (229 m 26 s) from 21:03:53 to 00:53:19 UTC::
+
+    pass     final: no verdict line
+    pass     g125-final: no verdict line
+    pass     revision-b-bench
+    pass     revision-b
+    pass     signoff-b-inputs
+    pass     signoff-run: SIGNOFF PASS eeu: 31 passed; not applicable: frozen, rebuilt, levels
+    pass     signoff-b-step1: SIGNOFF PASS eeu_b-step1: 31 passed; not applicable: rebuilt, levels, faults
+    pass     signoff-b-step2: SIGNOFF PASS eeu_b-step2: 31 passed; not applicable: rebuilt, levels, faults
+    pass     signoff-g125: SIGNOFF PASS eeu_g125: 31 passed; not applicable: frozen, rebuilt, levels
+    pass     scan-shift
+    pass     fourstate
+    open     check-clock-tree: CLOCK TREE OPEN skew 0.611 ns over 0.6 ns, listed in signoff/pending as clock-tree-skew at 0.611 ns
+    pass     check-clock-tree-case
+    pass     check-floorplan
+    pass     check-spares
+    pass     check-topmetal2
+    pass     bench-figures
+    pass     cell-classes
+    pass     check-eco-cells-case
+    pass     check-base-layers-case
+    pass     scan-shift-b
+    open     check-clock-tree-b: CLOCK TREE OPEN skew 0.611 ns over 0.6 ns, listed in signoff/pending as clock-tree-b-skew at 0.611 ns
+    pass     check-spares-b
+    pass     check-topmetal2-b
+    pass     g125-scan-shift
+    pass     g125-check-clock-tree
+    pass     g125-check-floorplan
+    pass     g125-check-spares
+    pass     g125-check-topmetal2
+    pass     g125-check-pins
+    pass     g125-check-pins-case
+    pass     g125-bench-figures
+    open     check-clock-tree-b-step1: CLOCK TREE OPEN skew 0.611 ns over 0.6 ns, listed in signoff/pending as clock-tree-b-skew at 0.611 ns
+    pass     mutant-proofs
+    sign-off steps: 31 passed, 3 open (listed in signoff/pending), 0 failed, 0 not run
+
+The three open steps are the clock checks of A, B step 2 and B step 1, at the skew of 0.611 ns listed for the
+released layouts of 1.0.2. Every step of the grade passed, and the grade has nothing listed.
 
 Each ``report.json`` gives ``"release": true`` and an empty ``not_run`` list. signoff reads only rows whose key
 names one of its checks, so the two clock rows of ``signoff/pending``, which are the project's own, left the
@@ -57,11 +97,11 @@ sign-off of revision A                       22:40:25   23:28:47   48
 sign-off of B step 1                         22:43:25   23:26:02   43
 sign-off of B step 2                         22:46:26   23:34:07   48
 sign-off of the grade                        23:26:10   00:18:14   52
-own checks of A, B and the grade             00:18      00:29      11
-``make mutant-proofs``                       MUTANT_START MUTANT_END MUTANT_MIN
+own checks of A, B and the grade             00:18:14   00:31:42   13
+``make mutant-proofs``                       00:31:42   00:53:19   22
 ============================================ ========== ========== ==========
 
-The whole run took TOTAL_TIME. Used memory, sampled once a minute into ``build/signoff/memory.csv``, peaked at
+The whole run took 3 hours 49 minutes. Used memory, sampled once a minute into ``build/signoff/memory.csv``, peaked at
 29,966 MB (30.0 GB) at 23:07:55, while the sign-off runs of A and both B steps ran side by side; with the grade's
 run and two others it stayed under 17 GB. r16 peaked at 31.3 GB and r17 at 29.1 GB with three runs. Nothing else
 ran on the machine at the peak; from 23:33 to the end a trial layout of the grade (g04, 8 threads) ran beside r18,
@@ -70,14 +110,21 @@ and the samples from then on include it.
 The layouts
 ===========
 
-``make check-release-sha1 RELEASE_BUILD=<r18's build>`` printed SHA1_RESULT. The grade's final database equals
+``make check-release-sha1 RELEASE_BUILD=<r18's build>`` printed "RELEASE SHA-1 PASS: 16 of 16 databases equal the
+release's" in 14 s: every layout of revision A's stages and of both B steps' final databases equals r16's and
+r17's, and so does every database's own SHA-1 where the list keeps it. The grade's final database equals
 g03's byte for byte (SHA-1 3d101200d81fecb97afd495753faa136eecb7b57 on both), as the grade's build from an empty
 folder at commit 670c743 had shown.
 
 Own checks
 ==========
 
-OWN_CHECKS
+Every own check passed but the three clock checks of A and B, which are open at their listed figure. Of the
+grade's: ``g125-scan-shift``, ``g125-check-clock-tree``, ``g125-check-floorplan``, ``g125-check-spares``,
+``g125-check-topmetal2``, ``g125-check-pins``, ``g125-check-pins-case`` and ``g125-bench-figures`` (1.9991 pixels
+per clock in the workload run, latency 10 cycles in 11 runs and 12 at a line's end in 10). ``make mutant-proofs``
+ran in the release for the first time: "mutant proofs: 11 passed, 0 failed", each proof and each failing case with
+its expected result, 22 minutes on one thread, 19 of them in the failing case of mutant 32's miter.
 
 The grade's clock at the slow corner's parasitics: 7,364 sinks from 2.361 ns (``u_regs/wdata[2]``) to 2.905 ns
 (``spare_123_flop``), skew 0.544 ns against its target of 0.55 ns, insertion 2.905 ns; fast corner 1.025 to 1.354 ns

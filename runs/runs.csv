@@ -21,3 +21,5 @@ r17,c92050b,make release from a clean checkout: GDS of A and both B steps and si
 g01,b261c11,eeu_g125 to global route (released flow; grade design and constraints),8.0,+0.035 (path classes; grt parasitics; func),0.00,+0.051 (flow fast),0,not run,836135 (grt),40229 (grt),first look at 8.0 ns: position to address +0.255; SRAM read +0.419; trap +1.187; pixel input to position +0.035; no class needs an RTL change; clock taps from revision A's extraction spread 0.40 ns
 g02,b261c11,eeu_g125 to GDS and full sign-off (--record),8.0,+0.333 (signoff),0.00,+0.058 (signoff fast),0,0 markers (main and extra rules),845236 (final),40738 (final),taps balanced on revision A's extraction offsets; skew 0.496 ns and insertion 2.968 ns at slow; SIGNOFF FAIL on clock slew 181 ps at two input registers (gate share spread 1.1 mm); row not kept in signoff.csv
 g03,a39bc29,eeu_g125 from the tree stage to GDS and full sign-off (--record),8.0,+0.270 (signoff),0.00,+0.072 (signoff fast),0,0 markers (main and extra rules),845177 (final),40754 (final),clock gates cloned by halves; skew 0.544 ns and insertion 2.905 ns at slow; clock-pin slew 100 ps at typ; own checks pass; pins equal revision A's; SIGNOFF PASS with --record (30 checks)
+g04,0ee0ef8 (tap offsets rewritten from g03; not committed),eeu_g125 trial from the tree stage to GDS (no sign-off run),8.0,+0.228 (path classes; extraction scaled as sign-off),0.00,not measured by sta (mean hold slack at SRAM A_DIN +0.339 fast),0,0 router violations,not measured,not measured,tap offsets from the grade's own g03 extraction: skew 0.534 ns and insertion 2.885 ns at slow; tap means 2.683 to 2.828 ns; setup 42 ps worse than g03; hold cells 68443 um2; not kept
+r18,0ee0ef8,make release from a clean checkout: GDS of A and the grade side by side and both B steps; signoff --release of all four,8.51 (A and B) / 8.0 (grade),+0.202 A / +0.075 B step 2 / +0.270 grade (signoff),0.00,+0.062 A and B / +0.072 grade (signoff fast),0,0 markers (main rules; release leaves out the extra rules),833013 A / 845177 grade (final),40121 A / 40754 grade (final),release 1.1 run: SIGNOFF PASS with --release for eeu and eeu_b-step1/step2 and eeu_g125 (31 checks each); grade faults 5 of 5; mutants 27/30 and control 20/20 each; own checks 31 pass and 3 open (A and B skew 0.611 ns; listed miss); mutant proofs 11 of 11; 34 steps in 3 h 49 min; all 16 A and B databases equal r17's; grade final database equals g03's; memory peak 30.0 GB

@@ -10,33 +10,34 @@ grade `eeu_g125` is revision B's function laid out anew for a pixel clock of 8.0
 
 ![Routed layout of revision B, step 2, release run r15](runs/images/b02_final.png)
 
-The picture is the flow's own view of the routing of revision B (release run r15; release runs r16 and r17 rebuilt
-the same database). Revision A (`runs/images/r14_final.png`, the same layout as r15's to r17's) differs from it in a
+The picture is the flow's own view of the routing of revision B (release run r15; release runs r16 to r18 rebuilt
+the same database). Revision A (`runs/images/r14_final.png`, the same layout as r15's to r18's) differs from it in a
 few routed nets only.
 
-## Release 1.0.2
+## Release 1.1
 
-Release 1.0.2 is declared at the commit that adds this section (tag `v1.0.2`). Release run r17
-(`runs/r17_release.rst`) ran `make release` once, at commit c92050b, in a fresh clone with an empty build folder,
-and ended with `sign-off steps: 20 passed, 2 open (listed in signoff/pending), 0 failed, 0 not run` in 2 hours
-22 minutes:
+Release 1.1 adds the 125 MHz grade `eeu_g125` and is declared at the commit that adds this section (tag `v1.1`).
+Release run r18 (`runs/r18_release.rst`) ran `make release` once, at commit 0ee0ef8, in a fresh clone with an empty
+build folder, and ended with `sign-off steps: 31 passed, 3 open (listed in signoff/pending), 0 failed, 0 not run`
+in 3 hours 49 minutes:
 
-* SIGNOFF PASS with `--release` for `eeu`, `eeu_b-step1` and `eeu_b-step2`, 31 checks each, every figure equal to
-  its row in `runs/signoff.csv`.
-* The two open steps are the own clock checks of A and B: skew at the slow corner is 0.611 ns against the 0.6 ns
-  limit, now that the check reads the parasitics as sign-off has them. It is a miss of the released layouts, which
-  are kept, and stands in `signoff/pending`.
-* The testbench runs at every pixel period from 7.5 to 8.51 ns (`make bench-sweep`, 190 runs), where the old one
-  hung at 8.0 ns. It is now held fixed, with the model and the patches in `eco/`, for the 125 MHz grade.
-* Mutants: 27 of 30 (control 20 of 20) in every run, at least twice on each of A, both B steps and the grade.
-  Every survivor changes no port and is proved equivalent by `make mutant-proofs` (note Equivalent mutants).
-* No layout changed: `make check-release-sha1` found all 16 databases of r17 equal to r16's, comparing each
-  database's layout (its DEF, with the route guides at global route).
+* SIGNOFF PASS with `--release` for `eeu`, `eeu_b-step1`, `eeu_b-step2` and `eeu_g125`, 31 checks each, every
+  figure equal to its row in `runs/signoff.csv` (the grade's from g03's `--record` run). DRC 0 markers with the
+  kit's main rules on all four; the grade's five planted faults, the release-only `scan_lockup_removed` among them,
+  were caught.
+* Every own check of the grade passed: scan shift and capture, clock (skew 0.544 ns against its 0.55 ns target,
+  insertion 2.905 ns), floorplan, spares, TopMetal2, pins against revision A (153 pins, 403 shapes) with their
+  failing case, and bench figures. The grade has nothing listed in `signoff/pending`.
+* The three open steps are the clock checks of revision A and of B steps 2 and 1: skew 0.611 ns at the slow
+  corner against the 0.6 ns limit, listed since 1.0.2. Their layouts are kept.
+* `make mutant-proofs` ran in the release: 11 of 11 proofs and failing cases gave their expected result.
+* Revisions A and B are unchanged: `make check-release-sha1` found all 16 databases of r18 equal to the released
+  ones. The grade's final database equals g03's byte for byte.
+* Used memory peaked at 30.0 GB (three sign-off runs side by side), against 31.3 GB in r16.
 
-The release commit differs from r17's commit only in the records and documents, the proof case of mutant 11 for
-`make mutant-proofs`, and the grade's configuration, none of which `make release` reads. The release notes
-(`doc/release_notes.rst`) hold 1.0.2, 1.0.1 (r16, the first release under signoff's release
-bars) and 1.0 (r15, the first sign-off of both revisions).
+The release commit differs from r18's commit only in the records and documents, and in two report targets
+(`make hold-cells`, `make g125-hold-cells`, with their scripts) that `make release` does not run. The release notes
+(`doc/release_notes.rst`) hold 1.1 and every release before it.
 
 ## 125 MHz grade
 
@@ -45,7 +46,7 @@ in revision A's outline and with revision A's pins, so that it drops into the sa
 run g03 (commit a39bc29, `runs/g03_grade_gate_halves.rst`), built by `make g125-final` with the grade's constraints
 (`constraints/g125`) and flow configuration (`flow/g125.mk`); `make signoff-g125` signs it off.
 
-* Sign-off: SIGNOFF PASS for `eeu_g125` with `--record` (30 checks passed; frozen, rebuilt, levels and record not applicable), on g03's layout at commit a39bc29, 85 minutes on 8 threads. Its figures are the grade's row in `runs/signoff.csv`. DRC found 0 markers with the kit's main and extra rules, LVS is clean, and the own checks pass: clock, scan shift and capture, spares, TopMetal2, floorplan, bench figures and pins against revision A.
+* Sign-off: SIGNOFF PASS for `eeu_g125` with `--release` in release run r18 (31 checks passed; frozen, rebuilt and levels not applicable), and with `--record` on g03's layout at commit a39bc29 (30 checks, 85 minutes on 8 threads), whose figures are the grade's row in `runs/signoff.csv`. DRC found 0 markers with the kit's main and extra rules, LVS is clean, and the own checks pass: clock, scan shift and capture, spares, TopMetal2, floorplan, bench figures and pins against revision A.
 * Highest pixel clock at the slow corner: 8.0 ns less the worst setup slack of +0.270 ns, so 7.73 ns (129 MHz),
   limited by the line-buffer controller's byte index copy of channel 4 into the Y plane's window register
   (`u_lbuf_ctrl.g_channel[4].index_copy[1]` to `u_window_y.win[65]`). The SRAM read data into its retiming
@@ -59,21 +60,20 @@ run g03 (commit a39bc29, `runs/g03_grade_gate_halves.rst`), built by `make g125-
   revision A's 60,474 um2.
 * No RTL change beyond revision B's two patches: no path class needed one.
 
-Release 1.1, which declares the grade, is not declared: `make release` now builds and signs off all four layouts,
-and it has not yet been run from a clean checkout.
+The grade is released in 1.1 (above).
 
 ## Targets and results
 
-Figures are sign-off's unless the source says otherwise, from release run r17 (commit c92050b), which ran
-`make release`: signoff with `--release` on all three runs. Its databases are identical to r16's and r15's (global
-route aside in r15), and r15's to r14's (commit 258ea5e), so the records of r14 to r16 hold for it. The 125 MHz
-grade's column is from its layout g03 (commit a39bc29) and that layout's sign-off run with `--record`; its limits
-are those of the first column but for the pixel clock (8.0 ns) and the skew target (0.55 ns, the limit less 0.05 ns
-of margin).
+Figures are sign-off's unless the source says otherwise, from release run r18 (commit 0ee0ef8), which ran
+`make release`: signoff with `--release` on all four runs. Its databases of A and B are identical to r17's, r16's
+and r15's (global route aside in r15), and r15's to r14's (commit 258ea5e), so the records of r14 to r17 hold for
+them. The 125 MHz grade's column is from its layout g03 (commit a39bc29), whose final database r18 rebuilt byte for
+byte; its sign-off figures are r18's, equal to those of g03's run with `--record`. Its limits are those of the
+first column but for the pixel clock (8.0 ns) and the skew target (0.55 ns, the limit less 0.05 ns of margin).
 
-| target | limit | revision A, r17 | revision B, r17 (step 2; step 1 where it differs) | 125 MHz grade, g03 (commit a39bc29) | source |
+| target | limit | revision A, r18 | revision B, r18 (step 2; step 1 where it differs) | 125 MHz grade, g03 (commit a39bc29), r18 | source |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 31 checks, each step | SIGNOFF PASS with `--record`, 30 checks (g03 at a39bc29); `--release` not yet run | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 31 checks, each step | SIGNOFF PASS with `--release`, 31 checks (r18); with `--record`, 30 checks (g03 at a39bc29) | sign-off |
 | pixel clock at slow, 1.08 V, 125 C, with OCV and 0.25 ns uncertainty | 8.51 ns | met, +0.202 ns worst setup (`func`) | met, +0.075 ns (step 1: +0.202 ns) | 8.0 ns: met, +0.270 ns (`func`); highest clock 7.73 ns | sign-off |
 | hold at slow and fast, every mode | 0 ns or more | met, +0.062 ns worst (fast) | met, +0.062 ns | met, +0.072 ns (fast) | sign-off |
 | scan shift and capture at 25 MHz | 40 ns | met, +3.84 ns setup | met, +3.83 ns | met, +3.39 ns (recovery; setup +5.38 ns) | sign-off |
@@ -85,12 +85,12 @@ of margin).
 | spare gates a change | at most 30 | | 14 (trap suppression), 25 (early start) |  | own count |
 | base layers against revision A | no difference | | none on 10 layers, both steps | new layout on all layers; pins equal to A's (153 pins, 403 shapes, own check) | own XOR |
 | equivalence to the RTL | proved | pass | pass, each step against its own patches | pass | sign-off |
-| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.795 ns / **0.611 ns, over the limit** (listed miss), over 7,361 sinks | 2.796 ns / **0.611 ns, over** (step 1: 2.795 ns / 0.611 ns) | 2.905 ns / 0.544 ns (target 0.55 ns), over 7,364 sinks | own check, sign-off's slow parasitics (r16's and r17's layouts) |
+| clock insertion / skew at slow | 3.0 ns / 0.6 ns | 2.795 ns / **0.611 ns, over the limit** (listed miss), over 7,361 sinks | 2.796 ns / **0.611 ns, over** (step 1: 2.795 ns / 0.611 ns) | 2.905 ns / 0.544 ns (target 0.55 ns), over 7,364 sinks | own check, sign-off's slow parasitics (the layouts of r16 to r18) |
 | clock insertion / skew at fast | | 1.351 ns / 0.376 ns | 1.351 ns / 0.376 ns | 1.354 ns / 0.329 ns | own check, sign-off's fast parasitics |
 | slew, capacitance, fanout | Liberty and SDC limits | within every limit at every corner, ports buffered | within every limit | within every limit; clock pins 100 ps at most (typical) | sign-off |
 | antennas | ratio 200 at most | 0 nets over | 0 nets over | 0 nets over | sign-off |
 | routing | no router violation | pass | pass | pass | sign-off |
-| DRC / LVS | clean | 0 markers with the kit's main rules (r16, r17, release); 0 with the main and extra rules (r15) / clean (SRAMs as the kit's black boxes) | the same, both steps | 0 markers with the kit's main and extra rules (862 rules) / clean (SRAMs as the kit's black boxes) | sign-off |
+| DRC / LVS | clean | 0 markers with the kit's main rules (r16 to r18, release); 0 with the main and extra rules (r15) / clean (SRAMs as the kit's black boxes) | the same, both steps | 0 markers with the kit's main rules (r18, release) and with the main and extra rules (862 rules, g03) / clean (SRAMs as the kit's black boxes) | sign-off |
 | static IR drop | 3% per rail | 0.0665% (0.80 mV) | 0.0665% | 0.0667% (0.80 mV) | sign-off |
 | power on the workload | | 49.25 mW | 49.26 mW | 53.64 mW at 8.0 ns | sign-off |
 | spare cells | about 3.5% of cell area, 150 um | 3.64% of the final cell area (r14), 124.7 um worst | same cells, 124.7 um | 3.59% of the final cell area, 124.7 um worst | own check |
@@ -119,7 +119,7 @@ Open items in `signoff/pending`, both rows of the project's own, which signoff d
 
 The clock check passes these figures as open, not as met, and fails on any figure over the listed one.
 
-Signoff's release bars (`make release`) pass on both revisions (r16, r17).
+Signoff's release bars (`make release`) pass on both revisions (r16 to r18) and on the grade (r18).
 
 Not in `signoff/pending`, since no check fails on them, but short of what we aimed for:
 
@@ -130,7 +130,8 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
 * Revision A keeps `line_start_flag` and `line_full_flag` only in its RTL; the flow removes them as unloaded, so the
   B stepping rebuilds them from spare flops (25 spare cells for change 2 instead of about 10).
 * Three sign-off runs side by side at 3 threads each peaked at 31.3 GB of the machine's 47 GB in `make release`
-  (r16; 29.1 GB in r17); at 5 threads each, `make signoff` used up to 47 GB (r15). The Makefile keeps 3.
+  (r16; 29.1 GB in r17, 30.0 GB in r18 with the grade's run as the fourth); at 5 threads each, `make signoff` used
+  up to 47 GB (r15). The Makefile keeps 3, and no more than three runs at once.
 * Every run catches 27 of 30 mutants, one above the bar of 26, and which three survive varies from run to run
   (r17's record lists 11 runs). None of the five survivors seen (4, 11, 21, 30, 32) changes a port, so no test can
   catch them: `make mutant-proofs` proves 21 and 30 at the outputs of their unit, 4 and 32 at their plane's and 11
@@ -142,22 +143,23 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
 
 The 125 MHz grade has nothing listed in `signoff/pending`. Short of what we aimed for, or not yet shown:
 
-* Its skew meets the target of 0.55 ns by 6 ps (0.544 ns on g03). The taps are balanced on offsets from revision
-  A's extraction, while the grade's own extraction puts channel C1's taps about 0.1 ns later than those offsets
-  say; an offset table from the grade's own layout is the next step.
+* Its skew meets the target of 0.55 ns by 6 ps (0.544 ns on g03). The trial g04 balanced the taps on offsets from
+  the grade's own extraction: skew 0.534 ns, but setup 42 ps worse, so it was not kept. Its two ends lie inside
+  taps: the earliest sink (`u_regs/wdata[2]`) is 0.38 ns before its gated tap's mean. A wider margin needs that
+  branch balanced within its tap, not another offset table (`runs/g04_grade_own_offsets.rst`).
 * Hold and delay cells take 67,675 um2 on g03, 12% more than revision A's 60,474 um2, nearly all added at the tree
   stage. `make hold-cells` puts 3,830 um2 of the increase on the SRAMs' write data and the rest on the line buffers'
   and planes' registers. At the fast corner the SRAM clock arrives only 18 ps later against its write-data registers
   than on revision A, while the mean hold slack at those pins is +0.330 ns against A's +0.255 ns: the extra cells are
   margin, not need. Where it comes from was not traced, and the cells were not recovered (`doc/plan.rst`, Hold and
   the post-route repair).
-* g03 was built from the tree stage on g02's synthesis, floorplan and placement. A build of the grade alone from an
-  empty build folder, in a fresh clone at commit 670c743 (`make g125-final NUM_CORES=8`, 70 minutes), gave databases
-  equal to g03's, byte for byte, at placement, tree, global route, detailed route and final; the GDS files' bytes
-  differ and were not compared further.
+* g03 was built from the tree stage on g02's synthesis, floorplan and placement. Builds of the grade from an empty
+  build folder, at commit 670c743 and in release run r18, gave a final database equal to g03's byte for byte; the
+  GDS files' bytes differ and were not compared further.
 * The grade keeps the bench's coverage gap at 8.0 ns (one branch, below).
 
-Later work and weaknesses are listed in the run records, the newest first: `runs/g03_grade_gate_halves.rst`,
+Later work and weaknesses are listed in the run records, the newest first: `runs/r18_release.rst`,
+`runs/g04_grade_own_offsets.rst`, `runs/g03_grade_gate_halves.rst`,
 `runs/g02_grade_tap_offsets.rst`, `runs/g01_grade_first_look.rst`, `runs/r17_release.rst`, `runs/r16_release.rst`, `runs/r15_release.rst`,
 `runs/b02_held_patches.rst`, `runs/r14_full_signoff.rst`, `runs/b01_metal_eco.rst`, `runs/r11_routed_eco.rst`.
 
@@ -196,8 +198,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make test` | the landing checks: signoff lock, design, bench, mutants and coverage, the bench's latency and throughput figures, the four-state check, the flow to global placement, `signoff --early` on the placed database and the floorplan check |
 | `make bench-sweep` | every run of revision A's bench and of both B steps' benches, with the B steps' extra run, at clk_pix 8.51, 8.25, 8.0, 7.75 and 7.5 ns (`BENCH_PERIODS`), built with Verilator as signoff builds the bench; first `scripts/clock_phase_bound.py` checks that the bench's clock-phase wait ends at every pixel period from 7.5 to 8.51 ns. 190 runs take about 2.5 minutes at 6 threads, and CI runs them after the landing checks. When bench edits move the context of the patches in `eco/`, `scripts/refresh_eco_patches.sh` writes them again |
 | `make final` | the flow to GDS into `build/flow` |
-| `make signoff` | revision A's flow and the grade's side by side; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record`, `signoff run signoff/eeu_b.toml --record` for each B step and `signoff run signoff/eeu_g125.toml --record`, at most three at once (`SIGNOFF_SIDE_LIMIT`) with `SIGNOFF_SIDE_JOBS` threads each, the grade's starting when one of the others ends; then the own checks: scan shift and capture, four-state simulation, clock insertion and skew (with its failing case of a missing row), floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, scan shift, clock tree, spares and TopMetal2 on revision B; the grade's scan shift, clock tree, floorplan, spares, TopMetal2, pins against revision A with their failing case, and bench figures; the clock check on B step 1; and `make mutant-proofs`. It fails unless every verdict is SIGNOFF PASS and every check passes; a check that passes with a miss listed in `signoff/pending` is counted as open in its summary. Before the grade it took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run); with the grade it has not been run |
-| `make release` | `make signoff` with signoff's release bars: all four sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. Without the grade it took 2 hours 22 minutes from an empty build folder in r17 (65 minutes to revision A's GDS, 49 for the three sign-off runs at 3 threads each, 8 for the own checks); with the grade it has not been run |
+| `make signoff` | revision A's flow and the grade's side by side; revision B's bench and both ECO steps to GDS with the spare count and base-layer XOR; then `signoff run signoff/eeu.toml --record`, `signoff run signoff/eeu_b.toml --record` for each B step and `signoff run signoff/eeu_g125.toml --record`, at most three at once (`SIGNOFF_SIDE_LIMIT`) with `SIGNOFF_SIDE_JOBS` threads each, the grade's starting when one of the others ends; then the own checks: scan shift and capture, four-state simulation, clock insertion and skew (with its failing case of a missing row), floorplan and outline, spare cells, TopMetal2, bench figures, the cell table, the failing cases of the spare count and the XOR, scan shift, clock tree, spares and TopMetal2 on revision B; the grade's scan shift, clock tree, floorplan, spares, TopMetal2, pins against revision A with their failing case, and bench figures; the clock check on B step 1; and `make mutant-proofs`. It fails unless every verdict is SIGNOFF PASS and every check passes; a check that passes with a miss listed in `signoff/pending` is counted as open in its summary. Before the grade it took 3.5 hours from an empty build folder in r15 (70 minutes to GDS, 137 for the rest, on 15 cores with 5 threads a sign-off run); with the grade and the extra DRC rules it has not been run (`make release`, without those rules, took 3 hours 49 minutes in r18) |
+| `make release` | `make signoff` with signoff's release bars: all four sign-off runs take `--release` (nothing may be open, each design's own bench alone judges mutants and coverage, the release-only fault is planted, and DRC leaves out IHP's extra rules on a design of over 10,000 cells) and do not record, so each run's record check compares its figures with its row in `runs/signoff.csv`. The summary lists every step as passed, failed or not run, with each sign-off run's verdict, and the machine's used memory is sampled once a minute into `build/signoff/memory.csv`. With the grade it took 3 hours 49 minutes from an empty build folder in r18 (71 minutes to revision A's and the grade's GDS side by side, 18 for revision B's ECO, 98 for the four sign-off runs at 3 threads each, 13 for the own checks and 22 for `make mutant-proofs`); without the grade, 2 hours 22 minutes in r17 |
 | `make check-release-sha1` | compares this build's databases (revision A's stages, both B steps' final ones) with the released ones in `runs/release_sha1.txt`: the layout of each (the DEF that openroad writes, with the route guides at global route) and the database itself except at global route; `make check-release-sha1-case` sees it fail on one wrong hash, one moved cell and one moved route guide |
 | `make check-clock-tree` | `clk_pix` insertion delay and skew over every sink, SRAM clock pins included, with the flow's extraction scaled as sign-off scales it: limits at the slow corner, figures at the fast one. A figure over a limit fails unless `signoff/pending` lists it (then it is open), and a worse one fails; `make check-clock-tree-case` sees it fail without the row |
 | `make g125-sources`, `make g125-bench` | the 125 MHz grade's design file from B step 2's sources with `clk_pix` at 8.0 ns, and its function checks (`signoff run signoff/eeu_g125.toml --only lock,design,bench,coverage,mutants`) |
@@ -208,7 +210,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`, and SymbiYosys with Yices for the mutant 
 | `make g125-path-classes` | the worst setup paths of the grade by class (position to address copies, SRAM read to retiming, trap decision, the rest) with the extraction scaled as sign-off scales the slow corner (`PATH_STAGE`, `PATH_PARASITICS` for another stage) |
 | `make g125-handoff` | the grade's hand-off views into `build/handoff/g125`, as `make handoff` writes revision A's |
 | `make handoff` | the hand-off views of both revisions and of the grade into `build/handoff/a`, `build/handoff/b` and `build/handoff/g125`: GDS, LEF, netlists, SPEF and Liberty at slow, typical and fast (each corner's model in a session of its own), and the SDC of each mode (`doc/integration.rst`) |
-| `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 11, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys, as the note Equivalent mutants describes; about 20 minutes on one thread, most of it in the failing case of mutant 32's miter |
+| `make mutant-proofs` | the equivalence proofs of the mutants that survive the bench (4, 11, 21, 30 and 32 of signoff's draw) and the failing case of each miter, with SymbiYosys, as the note Equivalent mutants describes; about 20 minutes on one thread, most of it in the failing case of mutant 32's miter; `make release` runs it (22 minutes in r18) |
 | `make revision-b-bench` | revision B's RTL from the patches in `eco/` and its whole bench |
 | `make revision-b` | revision B's two ECO steps on revision A's final database, to GDS, with the spare count and the base-layer XOR |
 | `make cell-classes` | cells and area by class at placement, after the tree and final |
