@@ -62,7 +62,8 @@ mutants and coverage                      27 of 30 and control 20 of 20 in all f
 ``make mutant-proofs`` (in r18)           11 of 11 proofs and failing cases with their expected result
 ``make check-release-sha1`` on r18        16 of 16 databases equal the release's
 ``make g125-handoff`` (g03's database)    every view written and read back (outside r18)
-CI (``.ci/run``), clean clone             CI_RESULT
+CI (``.ci/run``), clean clone             ``landing checks: 8 passed, 0 failed`` in 14 minutes, empty ``HOME``, at
+                                          d978e22 (the release commit adds documents only)
 ========================================= ==============================================================================
 
 What stays open

@@ -103,8 +103,8 @@ own checks of A, B and the grade             00:18:14   00:31:42   13
 
 The whole run took 3 hours 49 minutes. Used memory, sampled once a minute into ``build/signoff/memory.csv``, peaked at
 29,966 MB (30.0 GB) at 23:07:55, while the sign-off runs of A and both B steps ran side by side; with the grade's
-run and two others it stayed under 17 GB. r16 peaked at 31.3 GB and r17 at 29.1 GB with three runs. Nothing else
-ran on the machine at the peak; from 23:33 to the end a trial layout of the grade (g04, 8 threads) ran beside r18,
+run and two others it stayed under 17 GB. r16 peaked at 31.3 GB and r17 at 29.1 GB with three runs. No other run
+of ours was on the machine at the peak; from 23:33 to the end a trial layout of the grade (g04, 8 threads) ran beside r18,
 and the samples from then on include it.
 
 The layouts
@@ -130,7 +130,7 @@ The grade's clock at the slow corner's parasitics: 7,364 sinks from 2.361 ns (``
 (``spare_123_flop``), skew 0.544 ns against its target of 0.55 ns, insertion 2.905 ns; fast corner 1.025 to 1.354 ns
 (0.329 ns). B step 1, now checked by ``make check-clock-tree-b-step1`` in the release: 2.184 to 2.795 ns, skew
 0.611 ns, open as listed in ``signoff/pending`` (fast 0.975 to 1.351 ns). Spares on the grade: worst logic cell
-124.7 um from a cluster. Scan on the grade: 8 chains of 925 or 926 cells, each bit shifted through. Pins: 153 pins
+124.7 um from a cluster. Scan on the grade: 8 chains of 925 or 926 cells, every bit shifted through with none wrong. Pins: 153 pins
 and 403 shapes equal to revision A's, size 3202.560 x 1924.020 um; the moved-pin case fails as expected.
 
 Hand-off views of the grade
