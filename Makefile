@@ -136,6 +136,21 @@ bench:
 fourstate:
 	bash scripts/fourstate.sh
 
+# A pixel reset at each clk_reg edge up to the one that completes a register access, with every split capture of
+# the register port's flops deposited, on revision A's sources and on both B steps.
+.PHONY: reset-race reset-race-b
+
+reset-race:
+	bash scripts/reset_race.sh design.json
+
+reset-race-b:
+	$(MAKE) --no-print-directory revision-b-sources
+	@failed=""; \
+	for step in step1 step2; do \
+	  bash scripts/reset_race.sh $(REVISION_B_DIR)/$$step/design.json || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset race failed for:$$failed"; exit 1; fi
+
 # Every run of revision A's bench and of both B steps' benches, with the run that B's sign-off adds as an
 # extra bench, at each pixel period of the range that the speed grades need. Every design runs whatever
 # another gives, and the target fails at the end if any run failed or did not run.
@@ -159,7 +174,7 @@ early: place
 check-trap-enables: synth
 	ODB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_trap_enables.tcl
 
-test: bench fourstate early check-floorplan check-trap-enables
+test: bench fourstate reset-race early check-floorplan check-trap-enables
 
 # SCAN AND SPARES
 # The resize step's hook places the spare clusters and stitches the chains, ahead of repair. The
@@ -266,7 +281,7 @@ check-clock-tree-case:
 # the others give, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS = scan-shift fourstate check-clock-tree check-clock-tree-case check-floorplan check-spares check-topmetal2 bench-figures cell-classes \
+SIGNOFF_CHECKS = scan-shift fourstate reset-race reset-race-b check-clock-tree check-clock-tree-case check-floorplan check-spares check-topmetal2 bench-figures cell-classes \
 	check-eco-cells-case check-base-layers-case scan-shift-b check-clock-tree-b check-spares-b check-topmetal2-b
 BENCH_LOGS ?= $(SIGNOFF_OUT)/bench
 

@@ -41,7 +41,8 @@ Pixel input
 
 ``s_axis_tready`` is low only while ``rst_pix_n`` is asserted or being released, while ``CONTROL.ENABLE`` is 0, for
 the two border cycles after the edge that accepted a line's last beat, and while a line is being completed after an
-early line start or a cleared ``ENABLE``. When it is high, every beat offered is accepted; beats outside a line are
+early line start or a cleared ``ENABLE``, and one cycle after a completion that a cleared ``ENABLE`` started. When
+it is high, every beat offered is accepted; beats outside a line are
 accepted and dropped. Line framing is described in the plan (Pixel stream).
 
 Pixel output
@@ -66,8 +67,9 @@ The port uses a four-phase handshake:
    start the next request once it sees ``reg_ack`` low.
 
 An access takes about 3 ``clk_reg`` and 3 ``clk_pix`` cycles each way. ``reg_rdata`` is 0 while ``reg_ack`` is low.
-No access is acknowledged while ``rst_pix_n`` or ``rst_reg_n`` is asserted, nor in the first two ``clk_reg`` cycles
-after either ends; see the plan (Resets) for requests that meet a reset. After ``rst_reg_n`` ends, the port samples
+No access is acknowledged while ``rst_reg_n`` is asserted, nor while ``rst_pix_n`` is asserted except on the first two
+rising ``clk_reg`` edges after it falls, nor in the first two ``clk_reg`` cycles after either ends. The plan (Resets)
+gives the outcome of a request that meets a reset. After ``rst_reg_n`` ends, the port samples
 ``reg_req`` from the third rising ``clk_reg`` edge on.
 
 Registers
@@ -101,14 +103,22 @@ Field rules
 * ``LINE_LENGTH`` keeps its value when a write gives an odd number or one outside 48 to 8192. It is read back as
   stored. A new value takes effect at the next line start.
 * ``CONTROL.OVERLAP_LEFT`` and ``OVERLAP_RIGHT`` take effect at the next line start. ``ENABLE`` takes effect at once:
-  clearing it completes the current line and stops, and setting it starts a new page at line 0.
-* ``STATUS.LINE_OVERRUN`` is set by a dropped beat between lines, and ``STATUS.EARLY_START`` by a beat that starts a
+  clearing it completes the current line and stops, setting it starts a new page at line 0, and writing 1 while it
+  is 1 leaves the page running.
+* ``STATUS.LINE_OVERRUN`` is set by a dropped beat between the end of a line and the next line start (beats
+  dropped before line 0 do not set it), and ``STATUS.EARLY_START`` by a beat that starts a
   line early (see the plan, Line framing). A bit is set on the ``clk_pix`` edge after the edge that accepted its beat.
   Writing 1 to a bit clears it, and writing 0 leaves it. When a set and a clearing write of one bit fall in the same
   cycle, the bit stays set.
-* ``THRESHOLD``, ``THICKEN_1``, ``THICKEN_2``, ``TRAP_ENABLE``, ``TRAP_LIMIT`` and the trim tables act on the next
-  cycle. Pixels already in the pipeline may be computed with either the old or the new value, so software changes them
-  while ``ENABLE`` is 0 or between pages. Reads are free at any time.
+* ``THRESHOLD`` is sampled once for each line, on the ``clk_pix`` edge after the one that loads the line's first beat
+  into the input register (the edge that accepts it or, for an early line start, the one at which the held beat
+  starts the line). Every pixel of the output line sent while that line is received (line ``y-2`` for line ``y``) is
+  computed with that value, so a write acknowledged before a line's first beat is accepted reaches that output line
+  and every later one.
+* ``THICKEN_1``, ``THICKEN_2``, ``TRAP_ENABLE``, ``TRAP_LIMIT`` and the trim tables act on the next cycle. Each is
+  read in one pipeline stage, so every pixel is computed with either the old or the new value, and pixels already in
+  the pipeline may take either. Software changes them while ``ENABLE`` is 0 or between pages. Reads are free at any
+  time.
 
 Requests that meet
 ------------------
@@ -122,7 +132,10 @@ write to LINE_LENGTH or OVERLAP during a line     the running line keeps the val
 read of STATUS while one of its bits is set       either the old or the new value; a set bit stays set until cleared
 request while ``rst_pix_n`` is asserted           waits; served after the pixel domain leaves reset
 ``rst_pix_n`` during a request not acknowledged   served after the pixel domain leaves reset, even if it was served
-                                                  before the reset, and acknowledged once
+                                                  before the reset, and acknowledged once; an acknowledge that
+                                                  returned before the reset completes the request instead on one of
+                                                  the first two rising ``clk_reg`` edges after ``rst_pix_n`` falls,
+                                                  and it is not served again
 ``rst_pix_n`` after ``reg_ack`` rose              ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls; the
                                                   request is not served again
 ``rst_reg_n`` during a request                    port returns to idle; the pixel side completes the request if it had

@@ -25,7 +25,8 @@ A line is a sequence of beats, the first of which has ``s_axis_tuser`` set. It c
 * the right overlap, 4 pixels (2 beats), only when ``CONTROL.OVERLAP_RIGHT`` is set.
 
 We call the number of beats in a line, overlap included, the line's beat count. ``LINE_LENGTH`` and the two overlap
-bits are sampled when a line starts and hold for that line. Overlap pixels take part in every window but are never
+bits are sampled when a line starts (for an early line start, when the held beat starts the line) and hold for that
+line. Overlap pixels take part in every window but are never
 output. They let the two stripes of a split line see across the seam, so that the result at the seam equals that of
 an unsplit line. Without overlap, the stripe edge behaves as a white border.
 
@@ -46,15 +47,17 @@ Line framing
   ``STATUS.EARLY_START`` bit, which revision A does not have. The first line start of a page, and one that follows a
   line with its full beat count, never set it.
 * When software clears ``ENABLE`` in the middle of a line, that line is completed with white fill beats and the two
-  border beats, and the block then stops. The next line after ``ENABLE`` is set again is line 0.
+  border beats, and the block then stops. The next line after ``ENABLE`` is set again is line 0. The fill beats take
+  the cycles from the first with ``s_axis_tready`` low. If ``ENABLE`` is set again meanwhile, the completion still
+  ends first, ``s_axis_tready`` stays low for one more cycle, and the next line is line 0.
 
 Fill beats are processed exactly like received ones, so the completed line is output at its full length. An early
 beat that is held when ``ENABLE`` is cleared is dropped with the rest of that page.
 
 ``LINE_LENGTH`` and the overlap bits are meant to stay constant over a page. If they change within a page, each
 earlier line in the window is read at the columns of the line being received: a column where that earlier line had no
-pixel is white, and so is a right-overlap column of the current line, because only the current line's own columns are
-read from SRAM.
+pixel is white, and so is a right-overlap column of the current line where that earlier line had an own pixel,
+because only the current line's own columns are read from SRAM.
 
 Line numbers count from line 0 after each enable or reset. Rows above line 0 are white: the windows of lines 0 to 3
 do not read SRAM rows that hold no line of this page, so the memories' power-up or earlier contents never reach the
@@ -63,11 +66,11 @@ output.
 Output stream
 -------------
 
-While line ``y`` is received, line ``y-2`` is output: one output beat for each of its ``LINE_LENGTH/2`` own beats,
-in order, with ``m_vid_valid`` high. Lines 0 and 1 produce no output. The last two lines of a page are output when
-the next two lines are sent, which are white lines at the end of a page. Each output pixel is
-``{justification[1:0], width[3:0]}``, where the width is in sixteenths of a pixel period and the justification is
-0 (centre), 1 (left edge of the pixel cell) or 2 (right edge). Code 3 is not produced.
+While line ``y`` is received, line ``y-2`` is output: one output beat for each own beat of line ``y``, in order, with
+``m_vid_valid`` high. Lines 0 and 1 produce no output. The last two lines of a page are output when the next two lines
+are sent, which are white lines at the end of a page. Each output pixel is ``{justification[1:0], width[3:0]}``, where
+the width is in sixteenths of a pixel period and the justification is 0 (centre), 1 (left edge of the pixel cell) or 2
+(right edge). Code 3 is not produced.
 
 Image and borders
 -----------------
@@ -193,6 +196,11 @@ and pass through a delay of ``LAT_CLASSIFY`` stages to the tone unit, then with 
 transport, so they reach the trap with their own beat's tags after ``LAT_CLASSIFY + LAT_TONE + LAT_TRANSPORT`` = 5
 registers.
 
+The classifier and the trap unit both compare levels with ``THRESHOLD``. A line register takes the value as the line's
+first beat enters the window, after the two border beats of the line before, and each plane carries it with the trap
+window to the trap unit. So the tags of one line, and every comparison made for one of its pixels, use one value, and
+a write while pixels stream changes whole output lines only (timing in the interface, Field rules).
+
 Line buffers
 ============
 
@@ -262,9 +270,14 @@ bypasses the synchronisers in scan modes.
   clears the pipeline, the configuration (the trim tables included), ``ENABLE`` and ``STATUS``, and holds
   ``s_axis_tready`` and ``m_vid_valid`` low. It does not touch ``reg_ack`` or ``reg_rdata``. A register request that
   the pixel side has not acknowledged waits and is served after the pixel domain leaves reset. The ``clk_reg`` side
-  also sees the pixel reset through a reset synchroniser of its own, which asserts at once and releases two
-  ``clk_reg`` edges after the pixel reset ends. It ignores a returned acknowledge while that view is asserted, so a
-  request that the reset met is served again after it, even if the pixel side had already served it. A request already acknowledged is never served again.
+  sees the pixel domain's reset, as its reset synchroniser gives it, through a two-flop synchroniser of its own,
+  clocked by ``clk_reg`` and cleared by the port's reset, so every flop of the port acts on the reset at the same
+  edge. The reset is seen from the second or third rising ``clk_reg`` edge after ``rst_pix_n`` falls until the second
+  or third after the pixel domain leaves reset. The port ignores a returned acknowledge while the reset is seen, so a
+  request that the reset met is served again after it, even if the pixel side had already served it. An acknowledge
+  that returned before the reset can still complete the request on the first two rising edges after ``rst_pix_n``
+  falls. It is then not served again, and the reset clears what a write stored. A request already acknowledged is
+  never served again.
 
 ``rst_reg_n`` alone
   returns the port to idle with ``reg_ack`` and ``reg_rdata`` low. Pixel traffic goes on. A request that the pixel
@@ -278,8 +291,9 @@ Both together
 Minimum lengths: ``rst_pix_n`` and ``rst_reg_n`` must each be asserted for at least 3 ``clk_reg`` periods (60 ns).
 For ``rst_reg_n`` this covers its own synchroniser, and the pixel side's return of its acknowledge to 0 once the
 request level has fallen (about 6 ``clk_pix`` periods), because the ``clk_reg`` acknowledge synchroniser restarts at
-0. For ``rst_pix_n`` it is 7 ``clk_pix`` periods, and it lets the
-``clk_reg`` side see the pixel reset through its two-flop synchroniser, which the acknowledge rule above relies on.
+0. For ``rst_pix_n`` it is 7 ``clk_pix`` periods, and the
+``clk_reg`` side sees the reset by the third rising ``clk_reg`` edge after it falls, before it ends. A request level
+that an acknowledge taken on the first two edges withdraws has therefore fallen before the pixel side leaves reset.
 Both clocks must run during a reset.
 
 Test
@@ -334,8 +348,7 @@ TopMetal2, which belongs to the chip. The TopMetal1 straps (4 um wide, 75.6 um p
 A macro grid of Metal5 straps crosses the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meets the
 TopMetal1 straps. Over the logic, the Metal1 rails go straight to TopMetal1 through via stacks. We left out Metal5
 straps there: Metal5 runs parallel to the rails, so joining them needs via arrays along whole rows, which wall off
-Metal2 to Metal4, and without that join the grid generator leaves rails under the straps unconnected. The static IR
-drop of this grid is still to be analysed against the 3% limit.
+Metal2 to Metal4, and without that join the grid generator leaves rails under the straps unconnected.
 
 Clock tree
 ----------

@@ -55,12 +55,15 @@ module eeu
     .rst_out_n (reg_rst_n)
   );
 
-  // The register clock side sees the pixel reset at once and its release two edges late.
-  eeu_reset_sync u_pixel_ready (
-    .clk       (clk_reg),
-    .rst_in_n  (rst_pix_n),
-    .test_mode (test_mode),
-    .rst_out_n (pixel_ready)
+  // The register clock side sees the pixel domain's reset as a level synchronised to clk_reg on assertion as
+  // well as on release, so that every flop of its port acts on the same edge.
+  eeu_sync #(
+    .WIDTH (1)
+  ) u_pixel_ready (
+    .clk      (clk_reg),
+    .rst_n    (reg_rst_n),
+    .data_in  (pix_rst_n),
+    .data_out (pixel_ready)
   );
 
   // REGISTERS
@@ -609,12 +612,35 @@ module eeu
     .win           (win[3])
   );
 
+  // LINE THRESHOLD
+  // THRESHOLD is sampled as a line's first beat enters the windows, after the two border beats that end the line
+  // before it. All tags of one line then come from one value, since the classifier's windows span one line.
+  logic [1:0]                        border_count;
+  logic [PLANES-1:0][PIXEL_BITS-1:0] line_threshold;
+
+  always_ff @(posedge clk_pix or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      border_count <= '0;
+      line_threshold <= '0;
+    end else if (beat_valid) begin
+      if (row_shift) begin
+        border_count <= 2'd1;
+      end else if (border_count == 2'd1) begin
+        border_count <= 2'd2;
+      end else if (border_count == 2'd2) begin
+        border_count <= '0;
+        line_threshold <= threshold;
+      end
+    end
+  end
+
   // PLANES
   logic [PLANES-1:0]                                                 plane_valid;
   logic [PLANES-1:0][LANES-1:0][PIXEL_BITS-1:0]                      width;
   logic [PLANES-1:0][LANES-1:0][1:0]                                 justify;
   logic [PLANES-1:0][LANES-1:0][TAG_BITS-1:0]                        tag;
   logic [PLANES-1:0][TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0]   trap_window;
+  logic [PLANES-1:0][PIXEL_BITS-1:0]                                 trap_threshold;
 
   eeu_plane u_plane_c (
     .clk          (clk_pix),
@@ -623,7 +649,7 @@ module eeu
     .win_real     (win_real[0]),
     .win_odd_line (win_odd_line[0]),
     .win          (win[0]),
-    .threshold    (threshold[0]),
+    .threshold    (line_threshold[0]),
     .thicken_1    (thicken_1[0]),
     .thicken_2    (thicken_2[0]),
     .trim         (trim[0]),
@@ -631,7 +657,8 @@ module eeu
     .width        (width[0]),
     .justify      (justify[0]),
     .tag          (tag[0]),
-    .trap_window  (trap_window[0])
+    .trap_window  (trap_window[0]),
+    .trap_threshold (trap_threshold[0])
   );
 
   eeu_plane u_plane_m (
@@ -641,7 +668,7 @@ module eeu
     .win_real     (win_real[1]),
     .win_odd_line (win_odd_line[1]),
     .win          (win[1]),
-    .threshold    (threshold[1]),
+    .threshold    (line_threshold[1]),
     .thicken_1    (thicken_1[1]),
     .thicken_2    (thicken_2[1]),
     .trim         (trim[1]),
@@ -649,7 +676,8 @@ module eeu
     .width        (width[1]),
     .justify      (justify[1]),
     .tag          (tag[1]),
-    .trap_window  (trap_window[1])
+    .trap_window  (trap_window[1]),
+    .trap_threshold (trap_threshold[1])
   );
 
   eeu_plane u_plane_y (
@@ -659,7 +687,7 @@ module eeu
     .win_real     (win_real[2]),
     .win_odd_line (win_odd_line[2]),
     .win          (win[2]),
-    .threshold    (threshold[2]),
+    .threshold    (line_threshold[2]),
     .thicken_1    (thicken_1[2]),
     .thicken_2    (thicken_2[2]),
     .trim         (trim[2]),
@@ -667,7 +695,8 @@ module eeu
     .width        (width[2]),
     .justify      (justify[2]),
     .tag          (tag[2]),
-    .trap_window  (trap_window[2])
+    .trap_window  (trap_window[2]),
+    .trap_threshold (trap_threshold[2])
   );
 
   eeu_plane u_plane_k (
@@ -677,7 +706,7 @@ module eeu
     .win_real     (win_real[3]),
     .win_odd_line (win_odd_line[3]),
     .win          (win[3]),
-    .threshold    (threshold[3]),
+    .threshold    (line_threshold[3]),
     .thicken_1    (thicken_1[3]),
     .thicken_2    (thicken_2[3]),
     .trim         (trim[3]),
@@ -685,7 +714,8 @@ module eeu
     .width        (width[3]),
     .justify      (justify[3]),
     .tag          (tag[3]),
-    .trap_window  (trap_window[3])
+    .trap_window  (trap_window[3]),
+    .trap_threshold (trap_threshold[3])
   );
 
   // TRAP AND OUTPUT
@@ -700,7 +730,7 @@ module eeu
     .justify     (justify),
     .tag         (tag),
     .trap_window (trap_window),
-    .threshold   (threshold),
+    .threshold   (trap_threshold),
     .trap_enable (trap_enable),
     .trap_limit  (trap_limit),
     .out_valid   (trap_valid),

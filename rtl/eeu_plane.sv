@@ -8,7 +8,7 @@ module eeu_plane
   input  logic                                                win_real,
   input  logic                                                win_odd_line,
   input  logic [WIN_ROWS-1:0][WIN_COLS-1:0][PIXEL_BITS-1:0]   win,
-  input  logic [PIXEL_BITS-1:0]                               threshold,
+  input  logic [PIXEL_BITS-1:0]                               threshold,          // sampled at the line start
   input  logic [PIXEL_BITS-1:0]                               thicken_1,
   input  logic [PIXEL_BITS-1:0]                               thicken_2,
   input  logic [TRIM_DEPTH-1:0][PIXEL_BITS-1:0]               trim,
@@ -16,7 +16,8 @@ module eeu_plane
   output logic [LANES-1:0][PIXEL_BITS-1:0]                    width,
   output logic [LANES-1:0][1:0]                               justify,
   output logic [LANES-1:0][TAG_BITS-1:0]                      tag,
-  output logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] trap_window
+  output logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] trap_window,
+  output logic [PIXEL_BITS-1:0]                               trap_threshold
 );
 
   localparam int WINDOW_BITS = TRAP_ROWS * TRAP_COLS * PIXEL_BITS;
@@ -36,8 +37,11 @@ module eeu_plane
   );
 
   // TRAP WINDOW DELAY
+  // The threshold travels with the window, so that the trap unit compares the levels with the value that
+  // classified them.
   logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] window_next;
   logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] window_delayed;
+  logic [PIXEL_BITS-1:0]                               window_threshold;
   logic                                                window_valid;
   logic                                                window_real;
   logic                                                window_odd_line;
@@ -51,13 +55,13 @@ module eeu_plane
   end
 
   eeu_delay #(
-    .WIDTH (WINDOW_BITS + 3),
+    .WIDTH (PIXEL_BITS + WINDOW_BITS + 3),
     .DEPTH (DELAY_WINDOW_TO_TONE)
   ) u_window_delay (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  ({window_next, win_odd_line, win_real, win_valid}),
-    .data_out ({window_delayed, window_odd_line, window_real, window_valid})
+    .data_in  ({threshold, window_next, win_odd_line, win_real, win_valid}),
+    .data_out ({window_threshold, window_delayed, window_odd_line, window_real, window_valid})
   );
 
   // TONE
@@ -66,6 +70,7 @@ module eeu_plane
   logic [LANES-1:0][1:0]                               tone_justify;
   logic [LANES-1:0][TAG_BITS-1:0]                      tone_tag;
   logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] tone_window;
+  logic [PIXEL_BITS-1:0]                               tone_threshold;
 
   eeu_tone u_tone (
     .clk             (clk),
@@ -76,6 +81,7 @@ module eeu_plane
     .window_real     (window_real),
     .window_odd_line (window_odd_line),
     .window          (window_delayed),
+    .window_threshold (window_threshold),
     .thicken_1       (thicken_1),
     .thicken_2       (thicken_2),
     .trim            (trim),
@@ -83,18 +89,19 @@ module eeu_plane
     .width           (tone_width),
     .justify         (tone_justify),
     .out_tag         (tone_tag),
-    .out_window      (tone_window)
+    .out_window      (tone_window),
+    .out_threshold   (tone_threshold)
   );
 
   // TRANSPORT REGISTER
   eeu_delay #(
-    .WIDTH (WINDOW_BITS + LANES * (TAG_BITS + 2 + PIXEL_BITS) + 1),
+    .WIDTH (PIXEL_BITS + WINDOW_BITS + LANES * (TAG_BITS + 2 + PIXEL_BITS) + 1),
     .DEPTH (LAT_TRANSPORT)
   ) u_transport (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  ({tone_window, tone_tag, tone_justify, tone_width, tone_valid}),
-    .data_out ({trap_window, tag, justify, width, plane_valid})
+    .data_in  ({tone_threshold, tone_window, tone_tag, tone_justify, tone_width, tone_valid}),
+    .data_out ({trap_threshold, trap_window, tag, justify, width, plane_valid})
   );
 
 endmodule

@@ -5,7 +5,7 @@ module eeu_reg_port
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_enable,
-  input  logic                     pixel_ready,          // pixel reset released, as seen here
+  input  logic                     pixel_ready,          // pixel reset, synchronised to clk
 
   // Register port
   input  logic                     reg_req,
@@ -46,8 +46,8 @@ module eeu_reg_port
 
   // HANDSHAKE
   // The pixel side holds its acknowledge until the request level falls, so a new request waits for the
-  // returned acknowledge to fall. An acknowledge seen while the pixel reset is seen is ignored, and the
-  // request then stays up to be served again after that reset.
+  // returned acknowledge to fall. An acknowledge that returns while the synchronised pixel reset is low is
+  // ignored, and the request then stays up to be served again after that reset.
   logic take;
   logic finish;
   logic release_ack;

@@ -10,6 +10,7 @@ module eeu_tone
   input  logic                                                window_real,
   input  logic                                                window_odd_line,
   input  logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] window,
+  input  logic [PIXEL_BITS-1:0]                               window_threshold,
   input  logic [PIXEL_BITS-1:0]                               thicken_1,
   input  logic [PIXEL_BITS-1:0]                               thicken_2,
   input  logic [TRIM_DEPTH-1:0][PIXEL_BITS-1:0]               trim,
@@ -17,7 +18,8 @@ module eeu_tone
   output logic [LANES-1:0][PIXEL_BITS-1:0]                    width,
   output logic [LANES-1:0][1:0]                               justify,
   output logic [LANES-1:0][TAG_BITS-1:0]                      out_tag,
-  output logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] out_window
+  output logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] out_window,
+  output logic [PIXEL_BITS-1:0]                               out_threshold
 );
 
   localparam int CENTRE_ROW = 1;
@@ -34,6 +36,7 @@ module eeu_tone
   logic                                                held_odd_line;
   logic [LANES-1:0][TAG_BITS-1:0]                      held_tag;
   logic [TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] held_window;
+  logic [PIXEL_BITS-1:0]                               held_threshold;
   logic [TAG_BITS-1:0]                                 previous_tag;  // lane 1 of beat k-1
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -42,12 +45,14 @@ module eeu_tone
       held_odd_line <= 1'b0;
       held_tag <= '0;
       held_window <= '0;
+      held_threshold <= '0;
       previous_tag <= '0;
     end else if (tag_valid) begin
       held_real <= window_real;
       held_odd_line <= window_odd_line;
       held_tag <= tag;
       held_window <= window;
+      held_threshold <= window_threshold;
       previous_tag <= held_tag[LANES-1];
     end
   end
@@ -96,12 +101,14 @@ module eeu_tone
       justify <= '0;
       out_tag <= '0;
       out_window <= '0;
+      out_threshold <= '0;
     end else begin
       out_valid <= tag_valid && held_real;
       width <= width_next;
       justify <= justify_next;
       out_tag <= held_tag;
       out_window <= held_window;
+      out_threshold <= held_threshold;
     end
   end
 

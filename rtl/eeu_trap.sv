@@ -9,7 +9,7 @@ module eeu_trap
   input  logic [PLANES-1:0][LANES-1:0][1:0]                                 justify,
   input  logic [PLANES-1:0][LANES-1:0][TAG_BITS-1:0]                        tag,
   input  logic [PLANES-1:0][TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0]   trap_window,
-  input  logic [PLANES-1:0][PIXEL_BITS-1:0]                                 threshold,
+  input  logic [PLANES-1:0][PIXEL_BITS-1:0]                                 threshold,    // each beat's own
   input  logic [LANES-1:0][TRAP_PLANES-1:0]                                 trap_enable,
   input  logic [TRAP_PLANES-1:0][PIXEL_BITS-1:0]                            trap_limit,
   output logic                                                              out_valid,

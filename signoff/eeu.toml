@@ -98,9 +98,15 @@ reason = "register port reset, asserted asynchronously and released by its synch
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n"]
-to = ["u_pix_reset.stage_first", "u_pix_reset.stage_second", "u_pixel_ready.stage_first", "u_pixel_ready.stage_second"]
+to = ["u_pix_reset.stage_first", "u_pix_reset.stage_second"]
 modes = ["func"]
-reason = "pixel reset, released by its own synchroniser and by the register clock's view of it"
+reason = "pixel reset, asserted asynchronously and released by its synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_reset.stage_second"]
+to = ["u_pixel_ready.stage_first"]
+reason = "the pixel domain's reset as the register clock side sees it, a level synchronised to clk_reg on assertion and release"
 
 [[crossing]]
 scheme = "other"

@@ -104,17 +104,18 @@
   logic [1:0][LANES-1:0][1:0]                             justify; \
   logic [1:0][LANES-1:0][TAG_BITS-1:0]                    tag; \
   logic [1:0][TRAP_ROWS-1:0][TRAP_COLS-1:0][PIXEL_BITS-1:0] trap_window; \
+  logic [1:0][PIXEL_BITS-1:0]                             trap_threshold; \
  \
   `MITER_WINDOW_PAIR \
  \
   eeu_plane u_plane_reference (.*, .win_valid (win_valid[0]), .win_real (win_real[0]), \
                                .win_odd_line (win_odd_line[0]), .win (win[0]), .plane_valid (plane_valid[0]), \
                                .width (width[0]), .justify (justify[0]), .tag (tag[0]), \
-                               .trap_window (trap_window[0])); \
+                               .trap_window (trap_window[0]), .trap_threshold (trap_threshold[0])); \
  \
   eeu_plane u_plane_mutant (.*, .win_valid (win_valid[1]), .win_real (win_real[1]), \
                             .win_odd_line (win_odd_line[1]), .win (win[1]), .plane_valid (plane_valid[1]), \
                             .width (width[1]), .justify (justify[1]), .tag (tag[1]), \
-                            .trap_window (trap_window[1]));
+                            .trap_window (trap_window[1]), .trap_threshold (trap_threshold[1]));
 
 `endif

@@ -130,7 +130,7 @@ module plane_overlap_miter
                      + (u_input.own_overlap_right ? POSITION_BITS'(OVERLAP_BEATS) : '0);
 
   // STAGES OF EACH PLANE
-  logic [1:0][DELAY_WINDOW_TO_TONE-1:0][TRAP_BITS+2:0] delay_stage;
+  logic [1:0][DELAY_WINDOW_TO_TONE-1:0][PIXEL_BITS+TRAP_BITS+2:0] delay_stage;
   logic [DELAY_WINDOW_TO_TONE-1:0][WIN_COLS-1:0]       delay_column;
 
   assign delay_stage[0] = u_plane_reference.u_window_delay.g_line.stage;
@@ -144,6 +144,7 @@ module plane_overlap_miter
     // Held beat
     assert (u_plane_reference.u_tone.held_real == u_plane_mutant.u_tone.held_real);
     assert (u_plane_reference.u_tone.held_odd_line == u_plane_mutant.u_tone.held_odd_line);
+    assert (u_plane_reference.u_tone.held_threshold == u_plane_mutant.u_tone.held_threshold);
     if (!lane_0(held_column)) assert (u_plane_reference.u_tone.held_tag[0] == u_plane_mutant.u_tone.held_tag[0]);
     if (!lane_1(held_column)) assert (u_plane_reference.u_tone.held_tag[1] == u_plane_mutant.u_tone.held_tag[1]);
     if (!trap(held_column)) assert (u_plane_reference.u_tone.held_window == u_plane_mutant.u_tone.held_window);
@@ -158,6 +159,7 @@ module plane_overlap_miter
     `include "delay_checks.svh"
     for (int stage = 0; stage < DELAY_WINDOW_TO_TONE; stage++) begin
       assert (delay_stage[0][stage][2:0] == delay_stage[1][stage][2:0]);
+      assert (delay_stage[0][stage][PIXEL_BITS+TRAP_BITS+2:TRAP_BITS+3] == delay_stage[1][stage][PIXEL_BITS+TRAP_BITS+2:TRAP_BITS+3]);
       if (!trap(delay_column[stage])) assert (delay_stage[0][stage] == delay_stage[1][stage]);
       if (delay_column[stage] != '0) assert (!delay_stage[0][stage][1]);
     end

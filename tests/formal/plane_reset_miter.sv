@@ -90,7 +90,7 @@ module plane_reset_miter
   assign loads_wide = POSITION_BITS'(loads);
 
   // STAGES OF EACH PLANE
-  logic [1:0][DELAY_WINDOW_TO_TONE-1:0][TRAP_BITS+2:0] delay_stage;
+  logic [1:0][DELAY_WINDOW_TO_TONE-1:0][PIXEL_BITS+TRAP_BITS+2:0] delay_stage;
 
   assign delay_stage[0] = u_plane_reference.u_window_delay.g_line.stage;
   assign delay_stage[1] = u_plane_mutant.u_window_delay.g_line.stage;
@@ -102,6 +102,7 @@ module plane_reset_miter
     // Held beat
     assert (u_plane_reference.u_tone.held_real == u_plane_mutant.u_tone.held_real);
     assert (u_plane_reference.u_tone.held_odd_line == u_plane_mutant.u_tone.held_odd_line);
+    assert (u_plane_reference.u_tone.held_threshold == u_plane_mutant.u_tone.held_threshold);
     if (held_ok) begin
       assert (u_plane_reference.u_tone.held_tag == u_plane_mutant.u_tone.held_tag);
       assert (u_plane_reference.u_tone.held_window == u_plane_mutant.u_tone.held_window);
@@ -117,6 +118,7 @@ module plane_reset_miter
     `include "delay_checks.svh"
     for (int stage = 0; stage < DELAY_WINDOW_TO_TONE; stage++) begin
       assert (delay_stage[0][stage][2:0] == delay_stage[1][stage][2:0]);
+      assert (delay_stage[0][stage][PIXEL_BITS+TRAP_BITS+2:TRAP_BITS+3] == delay_stage[1][stage][PIXEL_BITS+TRAP_BITS+2:TRAP_BITS+3]);
     end
     if (loads_1 >= 5'(SETTLED)) begin
       assert (u_plane_reference.u_classify.ink == u_plane_mutant.u_classify.ink);
