@@ -10,7 +10,7 @@ FLOW_DIR ?= build/flow
 # (flow/grade.mk) gives its own; revision A's are the defaults.
 DESIGN_FILE ?= design.json
 CONSTRAINTS_DIR ?= constraints
-FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG ?= flow/revision_a.mk
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE) 2>/dev/null)
 
 SOURCES = $(FLOW_DIR)/src
@@ -31,6 +31,7 @@ CONSTRAINT_INPUTS = $(addprefix $(CONSTRAINTS_DIR)/,eeu_flow.sdc eeu_common.sdc 
 FLOORPLAN_INPUTS = FLOORPLAN flow/scan.tcl flow/die.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/supply.tcl flow/lbuf.tcl flow/rows.tcl
 PLACE_INPUTS = PLACEMENT flow/placed.tcl
 DETAIL_PLACE_INPUTS = DETAILED_PLACEMENT flow/legalized.tcl flow/stage_report.tcl
+CTS_EXTRA_INPUTS ?= flow/g125_clock_taps.txt
 CTS_INPUTS = CLOCK_TREE flow/trunk.tcl flow/clocked.tcl flow/stage_report.tcl $(CTS_EXTRA_INPUTS)
 GRT_INPUTS = GLOBAL_ROUTE flow/route_layers.tcl flow/routed.tcl flow/stage_report.tcl flow/lbuf.tcl
 ROUTE_INPUTS = DETAILED_ROUTE
@@ -102,9 +103,11 @@ final: route
 	$(ORFS) finish
 
 # CHECKS
+FLOORPLAN_ROW ?= floorplan
+
 check-floorplan:
 	PLACED=$(RESULTS)/3_3_place_gp.odb CONFIG=flow/config.mk DIE_REPORT=$(REPORTS)/2_1_die.rpt \
-	REPORT=$(FLOW_DIR)/floorplan.rpt \
+	REPORT=$(FLOW_DIR)/floorplan.rpt PENDING=signoff/pending ROW=$(FLOORPLAN_ROW) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # IMAGES

@@ -362,8 +362,8 @@ Clock tree
   from its branch through repeaters where it lies more than 500 um away.
 
 Before the trunk is placed, every clock gate moves to the centre of the registers that it drives, and a gate whose
-registers spread over more than 200 um is cloned along them (the line buffers' working registers lie along 650 um of
-macro edge). The trunk and split nets carry a non-default rule of double width and spacing. Each channel or core region has up to
+registers spread over more than 200 um is cloned by halving their box until each share spans less (the line buffers'
+working registers lie along 650 um of macro edge). The trunk and split nets carry a non-default rule of double width and spacing. Each channel or core region has up to
 three taps side by side: one for its flops, one for its clock gates and one for its macros. The gated branches then
 start early, and the macros get no separate tree of the tree builder's own. The tree builder works below the taps and
 behind every clock gate, with ``sg13g2_buf_8`` for its levels and ``sg13g2_buf_4`` for its leaves, each driving at
@@ -377,8 +377,12 @@ clocks), the loads are split among new buffers before the balance.
 The balance estimates the clock wires with Metal5's resistance and the capacitance that the extraction of run r10
 gives for long Metal5 nets (0.16 fF/um, about twice the platform's figure), because with the platform's figure the
 far north channels, which have the longest branches, arrived about 0.3 ns after the core taps once extracted
-(run r11). The B stepping changes no clock net, so the balance that revision A signs off with also holds for
-revision B.
+(run r11). The estimate still puts some taps early and others late against the extraction, so each tap is balanced
+on the estimate plus its offset from an extraction of an earlier layout (``flow/g125_clock_taps.txt``, written by
+``scripts/clock_tap_offsets.sh``), to 0.05 ns below the latest tap. Balanced on the estimate alone, the skew over
+every sink at the slow corner with sign-off's parasitics was 0.611 ns on the layouts of runs r14 to r18 and
+0.650 ns on run r19's first layout. The B stepping changes no clock net, so the balance that revision A signs off
+with also holds for revision B.
 
 ``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
 the slow corner, counted over every ``clk_pix`` sink, macro clock pins included.

@@ -37,7 +37,8 @@ g125-bench: $(G125_DIR)/design.json
 # THE GRADE'S LAYOUT
 # Any flow target of this Makefile, run for the grade as g125-TARGET (g125-place, g125-grt, g125-final and so on).
 G125_FLOW = $(MAKE) --no-print-directory FLOW_DIR=$(G125_DIR)/flow DESIGN_FILE=$(G125_DIR)/design.json \
-	CONSTRAINTS_DIR=constraints/g125 FLOW_CONFIG=flow/g125.mk CTS_EXTRA_INPUTS=flow/g125_clock_taps.txt
+	CONSTRAINTS_DIR=constraints/g125 FLOW_CONFIG=flow/g125.mk CTS_EXTRA_INPUTS=flow/g125_clock_taps.txt \
+	FLOORPLAN_ROW=floorplan-g125
 G125_FLOW_TARGETS = synth floorplan place detail-place cts grt route final images final-image check-floorplan \
 	cell-classes hold-cells check-trap-enables
 

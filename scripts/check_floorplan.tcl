@@ -7,13 +7,13 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
-foreach name {PLACED CONFIG DIE_REPORT REPORT} {
+foreach name {PLACED CONFIG DIE_REPORT REPORT PENDING ROW} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
   }
 }
-foreach name {PLACED CONFIG DIE_REPORT} {
+foreach name {PLACED CONFIG DIE_REPORT PENDING} {
   if {![file readable $::env($name)]} {
     puts "FAIL $::env($name) is missing"
     exit 1
@@ -91,8 +91,32 @@ record core_area_um2 [format %.0f $core_area]
 record cell_area_um2 [format %.0f $cell_area]
 record macro_area_um2 [format %.0f $macro_area]
 record utilization [format %.4f $utilization]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail "utilization [format %.4f $utilization] is not within $utilization_tolerance of $utilization_target"
+# A layout whose outline is given keeps it when later RTL changes move its cell area. Such a utilization
+# stands in PENDING as the row ROW-utilization, whose reason begins with the figure, and passes as open up
+# to that figure.
+set listed ""
+set file [open $::env(PENDING)]
+while {[gets $file line] >= 0} {
+  if {[lindex [regexp -inline {^\S+} $line] 0] ne "$::env(ROW)-utilization"} {
+    continue
+  }
+  if {$listed ne "" || ![regexp {^\S+\s+(0\.[0-9]+) utilization\M} $line -> listed]} {
+    puts "FAIL row $::env(ROW)-utilization of $::env(PENDING) is listed twice or does not begin with its figure"
+    exit 1
+  }
+}
+close $file
+set open {}
+set shown [format %.4f $utilization]
+if {abs($utilization - $utilization_target) <= $utilization_tolerance} {
+  if {$listed ne ""} {
+    fail "utilization $shown is within $utilization_tolerance of $utilization_target, but $::env(ROW)-utilization is still listed"
+  }
+} elseif {$listed eq "" || $shown > $listed} {
+  fail "utilization $shown is not within $utilization_tolerance of $utilization_target[expr {$listed eq "" ? "" : " and is over the $listed listed"}]"
+} else {
+  set open "utilization $shown is not within $utilization_tolerance of $utilization_target, listed as $::env(ROW)-utilization at $listed"
+  puts "FLOORPLAN CHECK OPEN $open"
 }
 if {$aspect < $aspect_min || $aspect > $aspect_max} {
   fail "die aspect [format %.4f $aspect] is outside $aspect_min to $aspect_max"
@@ -280,4 +304,8 @@ if {[llength $failures]} {
   puts "FLOORPLAN CHECK FAILED"
   exit 1
 }
-puts "FLOORPLAN CHECK PASSED"
+if {$open ne ""} {
+  puts "FLOORPLAN CHECK OPEN"
+} else {
+  puts "FLOORPLAN CHECK PASSED"
+}
