@@ -8,10 +8,13 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # WIRE CAPACITANCE
-# The platform gives Metal5 0.086 fF/um, half of what r10's extraction shows on its long nets
-# (0.15 to 0.165 fF/um). Repair here missed a 2 mm output net over the east macros that read
-# 474 fF at sign-off, so Metal5 takes the extracted figure.
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.6E-04
+# The platform gives Metal5 0.086 fF/um and Metal4 0.166 fF/um. Long nets of the layouts built after the
+# carried threshold extract at about 0.25 fF/um on both (on the 125 MHz grade's first such layout, a
+# 990 um net of one buffer to a plane's window logic read 247 fF). There the global-route estimate
+# left single-drive cells on such nets and missed setup by 1.1 ns at sign-off, so both layers take
+# 0.24 fF/um for repair and timing here.
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 2.4E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.4E-04
 
 # REPAIR MARGIN
 # Global-route parasitics come close to the extracted ones, so hold repair here keeps a smaller
