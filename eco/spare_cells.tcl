@@ -89,9 +89,21 @@ proc buffer {inst} {
   return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
 }
 
+# A spare mux2 whose select hangs on its tie passes A0 like a buffer (see split_net).
+proc buffer_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[buffer $inst]} {
+    return A
+  }
+  if {$master eq "sg13g2_mux2_1" && [spare_kind $inst] eq "mux2" && [tie [pin_net $inst S]]} {
+    return A0
+  }
+  return ""
+}
+
 proc equal_nets {net} {
-  while {[set source [driver $net]] ne "NULL" && [buffer [$source getInst]]} {
-    set net [pin_net [$source getInst] A]
+  while {[set source [driver $net]] ne "NULL" && [set pin [buffer_input [$source getInst]]] ne ""} {
+    set net [pin_net [$source getInst] $pin]
   }
   set found {}
   set queue [list $net]
@@ -99,7 +111,7 @@ proc equal_nets {net} {
     set queue [lassign $queue current]
     lappend found $current
     foreach iterm [loads $current] {
-      if {[buffer [$iterm getInst]]} {
+      if {[buffer_input [$iterm getInst]] eq [[$iterm getMTerm] getName]} {
         lappend queue [[output_iterm [$iterm getInst]] getNet]
       }
     }
@@ -123,9 +135,48 @@ proc tap {net x y} {
     }
   }
   if {$best eq "NULL"} {
-    error "no net equal to [plain_name $net] has room for another load"
+    return [split_net $net $x $y]
   }
   return $best
+}
+
+# Where every copy of a signal is full, one load of the copy nearest the point moves behind a free
+# spare mux2 near it. The mux's select and A1 stay on their low tie, so it passes A0, and its output
+# takes the moved load and the new ones.
+proc split_net {net x y} {
+  set best "NULL"
+  set best_distance 0
+  foreach candidate [equal_nets $net] {
+    if {[llength [$candidate getBTerms]] || [driver $candidate] eq "NULL"} {
+      continue
+    }
+    lassign [centre [[driver $candidate] getInst]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no net equal to [plain_name $net] can be split"
+  }
+  set mux [take_spare mux2 [list $x $y]]
+  lassign [centre $mux] mux_x mux_y
+  set moved "NULL"
+  set moved_distance 0
+  foreach iterm [loads $best] {
+    lassign [centre [$iterm getInst]] load_x load_y
+    set distance [expr {abs($load_x - $mux_x) + abs($load_y - $mux_y)}]
+    if {$moved eq "NULL" || $distance < $moved_distance} {
+      set moved $iterm
+      set moved_distance $distance
+    }
+  }
+  set copy [output_net $mux "[plain_name $mux]_copy"]
+  attach [$moved getInst] [[$moved getMTerm] getName] $copy
+  attach $mux A0 $best
+  puts "split [plain_name $best]: [plain_name [$moved getInst]] moves behind [plain_name $mux]"
+  return $copy
 }
 
 # An inverted copy of a signal: the output of an inverter on any of its equal nets.
