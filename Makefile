@@ -269,15 +269,23 @@ check-clock-tree:
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
 
-# The released layout without its rows in the pending list must fail.
+# The check must fail on a skew over a tighter limit (0.5 ns) with no row in the pending list, and on a row
+# that still stands in the pending list for a figure within its limit.
 check-clock-tree-case:
 	@mkdir -p build/cases
 	grep -Ev '^$(CLOCK_ROW)-(insertion|skew)\s' $(CLOCK_PENDING) > build/cases/pending_without_clock_rows || true
-	@if output=$$($(MAKE) --no-print-directory check-clock-tree CLOCK_CORNERS=slow \
+	cp build/cases/pending_without_clock_rows build/cases/pending_with_stale_row
+	echo "$(CLOCK_ROW)-skew  0.611 ns stale row of the failing case" >> build/cases/pending_with_stale_row
+	@if output=$$($(MAKE) --no-print-directory check-clock-tree CLOCK_CORNERS=slow CLOCK_SKEW_LIMIT=0.5 \
 	  CLOCK_PENDING=build/cases/pending_without_clock_rows 2>&1); then \
-	  echo "$$output"; echo "the check passed without its rows in the pending list"; exit 1; fi; \
-	  echo "$$output"; grep -q '^CLOCK TREE FAIL skew' <<< "$$output" || { echo "no 'CLOCK TREE FAIL skew' line"; exit 1; }; \
-	  echo "fails as expected without the rows"
+	  echo "$$output"; echo "the check passed a skew over 0.5 ns without a row"; exit 1; fi; \
+	  echo "$$output"; grep -q '^CLOCK TREE FAIL skew .* over 0.5 ns' <<< "$$output" || { echo "no 'CLOCK TREE FAIL skew' line"; exit 1; }; \
+	  echo "fails as expected over a limit of 0.5 ns"
+	@if output=$$($(MAKE) --no-print-directory check-clock-tree CLOCK_CORNERS=slow \
+	  CLOCK_PENDING=build/cases/pending_with_stale_row 2>&1); then \
+	  echo "$$output"; echo "the check passed with a stale row"; exit 1; fi; \
+	  echo "$$output"; grep -q '^CLOCK TREE FAIL skew .* still listed' <<< "$$output" || { echo "no stale-row failure line"; exit 1; }; \
+	  echo "fails as expected with a stale row"
 
 # SIGN-OFF
 # The flow is brought up to date first. The full signoff run and every own check then run whatever
