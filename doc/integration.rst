@@ -45,10 +45,9 @@ Clocks
 * ``clk_pix`` is the pixel clock, 117.5 MHz (8.51 ns), from the chip's clock generator at the block's southwest
   corner. Inside the block a root buffer beside the pin drives a trunk to the die centre. The specification allows
   3.0 ns of insertion delay and 0.6 ns of skew at the slow corner over every sink, macro clock pins included. With
-  the slow corner's parasitics as sign-off extracts them, the released layouts give 2.795 ns latest and 0.611 ns of
-  skew over 7,361 sinks in revision A (2.796 ns and 0.611 ns in revision B), so skew misses its limit by 0.011 ns
-  (own check on release run r16's layouts). At the fast corner they give 1.351 ns and 0.376 ns. The chip's clock
-  budget should take the 0.611 ns.
+  the slow corner's parasitics as sign-off extracts them, run r19's layouts give 2.874 ns latest and 0.548 ns of
+  skew over 7,475 sinks in revision A (2.875 ns and 0.542 ns in revision B step 2), and 1.284 ns and 0.256 ns at the
+  fast corner (own check). The layouts of releases 1.0 to 1.1 gave 2.795 ns and 0.611 ns at the slow corner.
 * ``clk_reg`` is the register bus clock, 50 MHz, asynchronous to ``clk_pix``. Only the register port's interface
   flops run on it, on a small tree beside the port.
 * In scan shift both clocks run at 25 MHz from the tester. In capture, pulse one clock per pattern, never both,
@@ -83,9 +82,9 @@ Power
 The block's supply pins are vertical ``VDD`` and ``VSS`` straps on TopMetal1, 4.0 um wide at a pitch of 75.6 um,
 over the whole block. The chip feeds them from TopMetal2, which the block leaves free. Inside, they reach the
 Metal1 rails through via stacks, and Metal5 straps 2 um wide at a 20 um pitch join them to the SRAMs' upright
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Static IR drop inside the block is 0.0665% (0.80 mV) on the
-sign-off workload at 49.25 mW in revision A and 49.26 mW in revision B (release run r15), against the
-specification's 3% per rail, so nearly all of that budget is left to the chip's grid above the block.
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Static IR drop inside the block is 0.056% (0.67 mV) on the sign-off workload at
+50.89 mW in revision A and 50.90 mW in revision B (run r19), against the specification's 3% per rail, so
+nearly all of that budget is left to the chip's grid above the block.
 
 Timing views
 ============
@@ -192,12 +191,13 @@ What differs for chip timing
   4.25 ns for ``m_vid_*``, 9 ns each way on the register port, counted from the mean clock arrival at the block's
   registers, so the halftoner and the wire to the video interface keep the same absolute budgets in a shorter
   period.
-* The clock arrives later inside the block. On layout g03 (slow corner, sign-off's parasitics) the sinks see
-  ``clk_pix`` between 2.361 and 2.905 ns (skew 0.544 ns), against 2.184 to 2.795 ns in the 117.5 MHz grade. At the
-  fast corner the figures are 1.025 to 1.354 ns. The chip's clock balance must use the grade's own timing models.
+* The clock arrives later inside the block. On run r19's layout (slow corner, sign-off's parasitics) the sinks see
+  ``clk_pix`` between 2.380 and 2.897 ns (skew 0.517 ns), against 2.327 to 2.874 ns in the 117.5 MHz grade. At the
+  fast corner the figures are 1.056 to 1.365 ns. The chip's clock balance must use the grade's own timing models.
 * The crossing bounds are one pixel period, 8.0 ns; the reset ports' bound as well. The scan ports have 3.2 ns
   (40% of 8.0 ns) in functional mode; shift and capture stay at 40 ns.
 * The timing views are the grade's own: ``make g125-handoff`` writes them into ``build/handoff/g125`` in the same
   form as revision A's, with the grade's mode constraints (``constraints/g125``). Release 1.1's views were written
   from g03's database, which release run r18 rebuilt byte for byte, and read back; their manifest (bytes and
-  SHA-256 prefix of each file) is in r18's record.
+  SHA-256 prefix of each file) is in r18's record. The views of run r19's layouts were written the same way, and their checks of each mode's SDC and of the
+  timing models passed; their manifest is in r19's record.

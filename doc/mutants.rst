@@ -25,6 +25,10 @@ mutant  change                                              seen as survivor    
         at 0                                                revision A's runs before r17
 ======  ==================================================  ==============================  ========================
 
+The numbers are those of the draws of releases 1.0 to 1.1. The RTL mended at commit 314da32 moves the draw by one:
+the changes of mutants 21 and 30 are mutants 22 and 31 there, and they were the only survivors of every level's
+sign-off run in run r19.
+
 Mutant 32 is drawn only in runs where signoff proves mutant 4 equivalent or sets it aside by its RAM rule, because
 it is the next mutant of the draw. Mutant 11 is set aside by that rule in every run whose configuration holds
 ``scan_en`` at 0 as an inserted port, as A's, B's and now the grade's do.

@@ -363,26 +363,28 @@ Clock tree
 
 Before the trunk is placed, every clock gate moves to the centre of the registers that it drives, and a gate whose
 registers spread over more than 200 um is cloned by halving their box until each share spans less (the line buffers'
-working registers lie along 650 um of macro edge). The trunk and split nets carry a non-default rule of double width and spacing. Each channel or core region has up to
-three taps side by side: one for its flops, one for its clock gates and one for its macros. The gated branches then
-start early, and the macros get no separate tree of the tree builder's own. The tree builder works below the taps and
-behind every clock gate, with ``sg13g2_buf_8`` for its levels and ``sg13g2_buf_4`` for its leaves, each driving at
-most eight sinks. Left to itself it chose ``sg13g2_buf_16`` everywhere, three of them under a trim-table gate of four
-flops, and the tree then took 15% of the cell area. The gated branches still arrive later than the plain ones, so once the trees are built every
-tap whose sinks arrive earlier on average than the latest tap's gets a buffer ahead of it for each 0.1 ns of the gap,
-in three rounds. The arrivals for this balance are estimated with Metal5's resistance and capacitance on the clock
-wires, because the default estimate made the long trunk and branch nets twice as slow as extracted (run r08). Where the tree builder leaves more than eight loads on one buffer (it did so on the compact window
-clocks), the loads are split among new buffers before the balance.
+working registers lie along 650 um of macro edge). The trunk and split nets carry a non-default rule of double width
+and spacing. Each channel or core region has up to three taps side by side: one for its flops, one for its clock gates
+and one for its macros. The gated branches then start early, and the macros get no separate tree of the tree builder's
+own. The tree builder works below the taps and behind every clock gate, with ``sg13g2_buf_8`` for its levels and
+``sg13g2_buf_4`` for its leaves, each driving at most eight sinks. Left to itself it chose ``sg13g2_buf_16``
+everywhere, three of them under a trim-table gate of four flops, and the tree then took 15% of the cell area. The
+gated branches still arrive later than the plain ones, so once the trees are built every tap whose sinks arrive
+earlier on average than the latest tap's gets a buffer ahead of it for each 0.1 ns of the gap, in three rounds. The
+arrivals for this balance are estimated with Metal5's resistance and capacitance on the clock wires, because the
+default estimate made the long trunk and branch nets twice as slow as extracted (run r08). Where the tree builder
+leaves more than eight loads on one buffer (it did so on the compact window clocks), the loads are split among new
+buffers before the balance.
 
 The balance estimates the clock wires with Metal5's resistance and the capacitance that the extraction of run r10
-gives for long Metal5 nets (0.16 fF/um, about twice the platform's figure), because with the platform's figure the
-far north channels, which have the longest branches, arrived about 0.3 ns after the core taps once extracted
-(run r11). The estimate still puts some taps early and others late against the extraction, so each tap is balanced
-on the estimate plus its offset from an extraction of an earlier layout (``flow/g125_clock_taps.txt``, written by
+gives for long Metal5 nets (0.16 fF/um, about twice the platform's figure), because with the platform's figure the far
+north channels, which have the longest branches, arrived about 0.3 ns after the core taps once extracted (run r11).
+The estimate still puts some taps early and others late against the extraction, so each tap is balanced on the
+estimate plus its offset from an extraction of an earlier layout (``flow/g125_clock_taps.txt``, written by
 ``scripts/clock_tap_offsets.sh``), to 0.05 ns below the latest tap. Balanced on the estimate alone, the skew over
-every sink at the slow corner with sign-off's parasitics was 0.611 ns on the layouts of runs r14 to r18 and
-0.650 ns on run r19's first layout. The B stepping changes no clock net, so the balance that revision A signs off
-with also holds for revision B.
+every sink at the slow corner with sign-off's parasitics was 0.611 ns on the layouts of runs r14 to r18 and 0.650 ns
+on run r19's first layout. With the offsets, run r19's revision A gives 0.548 ns. The B stepping changes no clock net,
+so the balance that revision A signs off with also holds for revision B.
 
 ``clk_reg`` has a small local tree beside the register port. Insertion delay is held to 3.0 ns and skew to 0.6 ns at
 the slow corner, counted over every ``clk_pix`` sink, macro clock pins included.
@@ -396,6 +398,9 @@ estimate is still coarse, and 0.05 ns at global route.
 Global route repairs slew and capacitance with a 40% margin and setup with 0.05 ns. The margin covers the slow
 corner's capacitance, which sign-off scales by 1.12 over the nominal extraction, and the nets that run from one
 channel of a macro column to another over the macros, which global route estimates below their extracted length.
+Global route times Metal4 and Metal5 at 0.24 fF/um, the figure at which long nets extract on run r19's layouts.
+With the earlier 0.16 fF/um on Metal5 and the platform's 0.166 fF/um on Metal4, the grade's first layout of run r19
+kept a ``sg13g2_buf_1`` on a 990 um net (247 fF extracted) and missed setup at sign-off by 1.025 ns.
 
 Size
 ====
@@ -464,8 +469,9 @@ Implementation of the grade
 The grade is built by revision A's flow (``make g125-final`` into ``build/g125/flow``) with its own constraints
 (``constraints/g125``) and a configuration (``flow/g125.mk``) that takes revision A's and changes only what follows.
 Run g01 took the released flow as it was, to global route, to find what binds at 8.0 ns; run g02 added the clock
-changes below and went to GDS; run g03, which adds the cloning of clock gates by halves, is the grade as built now.
-Figures below name their run (``runs/``).
+changes below and went to GDS; run g03 added the cloning of clock gates by halves. The grade as built now is run r19's
+layout of the mended RTL, with g03's configuration and global route's capacitance above. Figures below name their run
+(``runs/``).
 
 ================================ ========================================= ==============================================
 item                             change from the 117.5 MHz grade           reason
@@ -520,7 +526,9 @@ index copy of channel 4 (``u_lbuf_ctrl.g_channel[4].index_copy[1]``) into the Y 
 (``u_window_y.win[65]``) at +0.270 ns, so the grade's highest clock at the slow corner is 7.73 ns (129 MHz); the SRAM
 read class follows at +0.396 ns (its clock to ``A_DOUT`` is the macro's own). So neither a planned clock arrival at
 the macros and their retiming registers nor a new placement of the input unit and the line-buffer controller was
-needed, and the trap decision, with revision B's suppression in it, keeps over 1 ns.
+needed, and the trap decision, with revision B's suppression in it, keeps over 1 ns. On r19 the worst path is the
+SRAM read of ``u_lbuf_c3`` into its retiming register (``u_lbuf_c3.retimed_word[63]``) at +0.364 ns, so the highest
+clock at the slow corner is 7.64 ns (131 MHz).
 
 Clock
 ~~~~~
@@ -548,7 +556,8 @@ at the typical corner is 100 ps. The skew meets its target by 6 ps only. A trial
 from the grade's own extraction instead of revision A's: the tap means narrowed from 0.169 to 0.145 ns, but the skew
 only to 0.534 ns, and setup lost 42 ps, so it was not kept. The skew's ends lie inside taps: the earliest sink is
 0.38 ns before the mean of its gated tap (``clkbuf_core_south_0_gates``, 400 sinks from 2.361 to 2.858 ns), so a
-wider margin needs that branch balanced within its tap.
+wider margin needs that branch balanced within its tap. On r19 the clock reaches the 7,478 sinks between 2.380
+and 2.897 ns at the slow corner (skew 0.517 ns), and between 1.056 and 1.365 ns at the fast corner (0.309 ns).
 
 Hold and the post-route repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,4 +596,7 @@ The mean hold slack at those pins is +0.255 ns on revision A and +0.330 ns on g0
 launching clock pin 0.765 and 0.857 ns. So the grade's extra delay cells at the SRAMs buy 75 ps more hold margin
 than revision A has, not a larger need; the least mean slack of a macro is +0.152 ns on A and +0.142 ns on g03.
 Where the extra margin comes from was not traced (one candidate: the tree stage's hold repair times the estimated
-clock, on which the grade's taps are balanced with their offsets), and the cells were not recovered.
+clock, on which the grade's taps are balanced with their offsets), and the cells were not recovered. On r19, where
+revision A's taps are balanced the same way, hold and delay cells take 70,990 um2 on the grade and 66,108 um2 on
+revision A (``make cell-classes``), and sign-off finds hold met by +0.040 ns on the grade and +0.063 ns on revision
+A at the fast corner, on scan paths from ``scan_in`` into window registers.

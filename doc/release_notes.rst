@@ -2,6 +2,19 @@
 Semarang-EEU release notes
 ==========================
 
+Faults of releases 1.0 to 1.1
+=============================
+
+Revision A, both B steps and the 125 MHz grade as released in 1.0, 1.0.1, 1.0.2 and 1.1 have two faults of the
+RTL. Both are mended at commit 314da32, and every level was laid out and signed off again on the mended RTL in run
+r19 (``runs/r19_rtl_mends.rst``). No release has been declared on it.
+
+* A pixel reset that falls inside the setup and hold window of the ``clk_reg`` edge that completes a register
+  access can leave the register port hung until ``rst_reg_n``, or return a wrong read with ``reg_ack`` high. Keep
+  register accesses and ``rst_pix_n`` apart, or follow a pixel reset with ``rst_reg_n``.
+* A ``THRESHOLD`` write while a page streams can give a pixel that neither the old nor the new value gives. Write
+  ``THRESHOLD`` while ``ENABLE`` is 0 or between pages, as the interface description of these releases advises.
+
 Release 1.1
 ===========
 

@@ -23,3 +23,5 @@ g02,b261c11,eeu_g125 to GDS and full sign-off (--record),8.0,+0.333 (signoff),0.
 g03,a39bc29,eeu_g125 from the tree stage to GDS and full sign-off (--record),8.0,+0.270 (signoff),0.00,+0.072 (signoff fast),0,0 markers (main and extra rules),845177 (final),40754 (final),clock gates cloned by halves; skew 0.544 ns and insertion 2.905 ns at slow; clock-pin slew 100 ps at typ; own checks pass; pins equal revision A's; SIGNOFF PASS with --record (30 checks)
 g04,0ee0ef8 (tap offsets rewritten from g03; not committed),eeu_g125 trial from the tree stage to GDS (no sign-off run),8.0,+0.228 (path classes; extraction scaled as sign-off),0.00,not measured by sta (mean hold slack at SRAM A_DIN +0.339 fast),0,0 router violations,not measured,not measured,tap offsets from the grade's own g03 extraction: skew 0.534 ns and insertion 2.885 ns at slow; tap means 2.683 to 2.828 ns; setup 42 ps worse than g03; hold cells 68443 um2; not kept
 r18,0ee0ef8,make release from a clean checkout: GDS of A and the grade side by side and both B steps; signoff --release of all four,8.51 (A and B) / 8.0 (grade),+0.202 A / +0.075 B step 2 / +0.270 grade (signoff),0.00,+0.062 A and B / +0.072 grade (signoff fast),0,0 markers (main rules; release leaves out the extra rules),833013 A / 845177 grade (final),40121 A / 40754 grade (final),release 1.1 run: SIGNOFF PASS with --release for eeu and eeu_b-step1/step2 and eeu_g125 (31 checks each); grade faults 5 of 5; mutants 27/30 and control 20/20 each; own checks 31 pass and 3 open (A and B skew 0.611 ns; listed miss); mutant proofs 11 of 11; 34 steps in 3 h 49 min; all 16 A and B databases equal r17's; grade final database equals g03's; memory peak 30.0 GB
+r19 first,314da32,GDS of A and the grade side by side; the grade's sign-off stopped after its timing checks,8.51 (A) / 8.0 (grade),-1.025 grade (signoff; 32 endpoints),not recorded,not recorded,0,not run,not recorded,not recorded,first layouts of the mended RTL: A's outline 3212.64 x 1924.02 um and skew 0.650 ns; grade setup missed on 1 mm nets that extract at 0.25 fF/um; not kept
+r19,2881f0c,GDS of A (from the floorplan) and the grade (from global route) side by side; both B steps; signoff --record of all four,8.51 (A and B) / 8.0 (grade),+0.911 A / +0.763 B step 2 / +0.364 grade (signoff),0.00,+0.063 A / +0.065 B step 2 / +0.040 grade (signoff fast),0,0 markers (main and extra rules),855960 A / 862230 grade (final),41139 A / 41387 grade (final),mended RTL (314da32); A keeps its outline and takes the grade's tap balance; global route at 0.24 fF/um on Metal4 and Metal5; SIGNOFF PASS with --record for eeu and eeu_b-step1/step2 and eeu_g125 (30 checks each); skew 0.548 ns A / 0.517 ns grade; B spares 15 and 25; utilization 0.5061 and 0.5059 listed; own checks pass or open; mutant proofs 11 of 11; memory peak 38.5 GB
