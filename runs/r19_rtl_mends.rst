@@ -41,18 +41,20 @@ The new own test ``make reset-race`` (``tb/eeu_reset_race_tb.sv``, Icarus with t
 ``rst_pix_n`` 1 ps before and 1 ps after each of the completing ``clk_reg`` edge E and the two before it, for a read
 of ``REVISION`` and a write of ``THRESHOLD``. The bits of the port's ``clk_reg`` flops that differ between the two
 are the possible captures, and every combination of them is deposited after the edge, with the reset held for
-100 ns. Each case must give an outcome of the interface's table, and the next read and write must be served.
+100 ns and again for the plan's minimum of 60 ns. Each case must give an outcome of the interface's table, and the
+next read and write must be served.
 
 =========================== ========================================== ==========================================
                             previous RTL (commit a26d358)              mended RTL (commit 314da32)
 =========================== ========================================== ==========================================
 bits split at E             7 for the read, 6 for the write            2 (both synchronisers' first stages)
-cases                       214, 160 failed                            38, all passed
-failures                    40 never acknowledged, 48 ``reg_ack``
-                            stuck high, 32 wrong read with ``reg_ack``
-                            high, 32 read data while ``reg_ack`` low,
-                            8 next access never acknowledged
-revision B, each step       160 of 214 failed                          38 passed
+cases                       428, 308 failed                            76, all passed
+failures                    access never acknowledged, ``reg_ack``
+                            stuck high after ``reg_req`` fell, wrong
+                            read data with ``reg_ack`` high, read data
+                            while ``reg_ack`` low, next access never
+                            acknowledged
+revision B, each step       failed the same way                        76 passed
 =========================== ========================================== ==========================================
 
 THRESHOLD within one pixel
@@ -185,7 +187,8 @@ All own checks of ``make signoff`` ran on these layouts through ``scripts/signof
 
 * ``scan-shift``, ``scan-shift-b``, ``g125-scan-shift``: pass, 8 chains of 939 or 940 cells, shift and capture with
   each clock.
-* ``fourstate``: pass. ``reset-race`` and ``reset-race-b``: pass, 38 cases each on revision A and both B steps.
+* ``fourstate``: pass. ``reset-race`` and ``reset-race-b``: pass, 38 cases each on revision A and both B steps,
+  and 76 each once the 60 ns reset was added after the sign-off runs (the mended RTL is the same).
 * ``check-clock-tree`` with its case, ``check-clock-tree-b`` and ``check-clock-tree-b-step1``: the first pass failed
   all four on the rows ``clock-tree-skew`` and ``clock-tree-b-skew``, which still stood for a skew now within the
   limit. After the rows were dropped (commit 70a32cb) all four passed, the case failing as planted (a 0.5 ns limit,
@@ -215,8 +218,8 @@ Not run, or weak
   hand as their inputs were built, and the layouts were not rebuilt a second time to show that they repeat.
 * ``make handoff`` wrote the views of these layouts and checked each mode's SDC and the timing models; they were not
   compared further.
-* ``make reset-race`` models a captured value as a clean 0 or 1 on the edge, runs one clock phase and a 100 ns
-  pixel reset, and cannot deposit the kit's clock-gate latch (its capture of 1 is a late pulse of the gated clock).
+* ``make reset-race`` models a captured value as a clean 0 or 1 on the edge, runs one clock phase, and cannot
+  deposit the kit's clock-gate latch (its capture of 1 is a late pulse of the gated clock).
 * The global-route capacitance of 0.24 fF/um rests on one net and one comparison, not a fit over many nets.
 * The utilization at placement start is listed at 50.6% on revision A and the grade, outside 0.005 of 50%.
 

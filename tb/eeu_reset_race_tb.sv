@@ -3,7 +3,8 @@
 
 module eeu_reset_race_tb;
 
-  localparam real RESET_NS = 100.0;
+  localparam real RESET_LONG_NS = 100.0;
+  localparam real RESET_MIN_NS = 60.0;        // the plan's minimum
   localparam int HOLD_CYCLES = 8;             // reg_req kept high after reg_ack
   localparam int TIMEOUT_CYCLES = 100;
   localparam int CANDIDATES = 28;
@@ -246,10 +247,11 @@ module eeu_reset_race_tb;
 
   // ONE CASE
   // Both domains are reset and the clocks restarted, the access under test is made, and the pixel reset,
-  // when asked for, falls at reset_at (from the origin) for RESET_NS. At sample_at the candidates are
+  // when asked for, falls at reset_at (from the origin) for reset_ns. At sample_at the candidates are
   // read and then the chosen ones deposited. Then a read of REVISION and a write and read-back of
   // THRESHOLD must be served.
   logic [15:0] revision = 'x;
+  real reset_ns = RESET_LONG_NS;
 
   task automatic run_case(bit write, bit with_reset, realtime reset_at, realtime sample_at,
                           logic [CANDIDATES-1:0] chosen, logic [CANDIDATES-1:0] values,
@@ -282,7 +284,7 @@ module eeu_reset_race_tb;
     fork
       if (with_reset) begin
         #(origin + reset_at - $realtime) rst_pix_n = 0;
-        #(RESET_NS) rst_pix_n = 1;
+        #(reset_ns) rst_pix_n = 1;
       end
       if (sample_at > 0) begin
         #(origin + sample_at - $realtime - 0.003) blind = chosen != 0;
@@ -310,7 +312,7 @@ module eeu_reset_race_tb;
     // cleared by it.
     if (ok && write) begin
       kept = THRESHOLD_FIRST;
-      if (with_reset && acknowledged_at < reset_at + RESET_NS) kept = 16'h0000;
+      if (with_reset && acknowledged_at < reset_at + reset_ns) kept = 16'h0000;
       access("the read of THRESHOLD after the write", 0, ADDR_THRESHOLD, 16'h0000, int'(kept), ok);
     end
     if (ok) access("the next read of REVISION", 0, ADDR_REVISION, 16'h0000, revision === 'x ? -1 : int'(revision), ok);
@@ -377,8 +379,11 @@ module eeu_reset_race_tb;
     void'($value$plusargs("reg_period_ns=%f", reg_period));
     $display("RESET RACE clk_pix %.3f ns, clk_reg %.3f ns", pix_period, reg_period);
 
-    for (int write = 0; write < 2; write++) begin
-      name = write ? "write of THRESHOLD" : "read of REVISION";
+    for (int step = 0; step < 4; step++) begin
+      int write;
+      write = step % 2;
+      reset_ns = step < 2 ? RESET_LONG_NS : RESET_MIN_NS;
+      name = $sformatf("%s, %0.0f ns reset", write ? "write of THRESHOLD" : "read of REVISION", reset_ns);
 
       // Reference without a reset. The request is driven on a falling edge, so the next rising edge takes it.
       case_label = $sformatf("%s, reference", name);

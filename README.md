@@ -118,9 +118,9 @@ Not in `signoff/pending`, since no check fails on them, but short of what we aim
   they repeat. `make handoff` wrote the hand-off views of r19's layouts (revision A, B step 2 and the grade) and its
   checks of each mode's SDC and of the timing models passed; they were not compared further.
 * `make reset-race` models a captured value as a clean 0 or 1 on the edge: a flop that resolves late, into the next
-  cycle, is not modelled. It runs one clock phase and a 100 ns pixel reset, not the 60 ns minimum, and deposits on a
-  fixed list of the port's flops. The kit's clock-gate latch cannot be deposited; its capture of 1 is modelled as a
-  late pulse of the gated clock.
+  cycle, is not modelled. It runs one clock phase, with the pixel reset held 100 ns and the plan's minimum of 60 ns,
+  and deposits on a fixed list of the port's flops. The kit's clock-gate latch cannot be deposited; its capture of 1
+  is modelled as a late pulse of the gated clock.
 * The global-route capacitance of 0.24 fF/um on Metal4 and Metal5 comes from one net of the grade's first r19
   layout and one comparison; it was not fitted over many nets. Revision A's setup margin rose to +0.911 ns with it
   (+0.202 ns on the released layout), and its cell area to 855,960 um2 (833,013 um2), the mends' flops included.
